@@ -1,0 +1,258 @@
+Chalcocite-VGE design plan
+==========================
+
+Chalcocite-VGE is the tile-binned coverage rasterizer of the vector and font
+engine. It takes line segments from the curve flattener, bins them into 4x4
+tiles one 4-row strip at a time, sorts each strip's tile records by column,
+and computes exact 8-bit coverage, which it sends to the layer compositor as
+alpha strips. It is one flat ASAP7 block (``chalcocite_vge``) on one clock,
+``clk``, at 1.0 GHz, with 21 SRAM macros, memory BIST and full scan. The ports,
+packets, beats and arithmetic are given in ``interface.rst``.
+
+The rasterization follows the tile-local scheme of *Font and Vector Graphics
+Engine for Embedded Systems* (tile-local rendering in on-chip RAM overlapped
+with write-back), and edge crossings use an adder-only restoring divider as
+in that document.
+
+Data flow
+---------
+
+Strips move through three stages on the record store: binning into a fill
+set, sorting with a scratch set, and coverage reading the sorted set. The three
+stages work on three consecutive strips at once.
+
+.. code-block:: text
+
+   seg port -> ingress -> segment FIFO -> binner -> run former -> record store
+                                                                   | fill set
+                                          sorter <-> record store  | source, scratch
+                        strip port <- writer <- strip FIFO <- coverage <- sorted set
+
+========================== ==========================================================
+unit (module)              function
+========================== ==========================================================
+``vge_ingress``            input skid register, packet checks, strip open state,
+                           configuration shadow, BIST intercept, counters
+``vge_seg_fifo``           128 x 128 FIFO on two 128x64 1R1W macros
+``vge_binner``             strip clip and tile walk with ``vge_divider``
+``vge_divider``            pipelined adder-only restoring divider
+``vge_run_former``         stable insertion sort of each 16 records, written as runs
+``vge_set_pool``           roles and descriptors of the four record sets
+``vge_record_store``       16 x 256x64 single-port macros with per-bank source select
+``vge_sorter``             two merge engines, five passes and a final merge
+``vge_coverage``           exact area and cover, backdrop carry, fill rule, alpha
+``vge_strip_fifo``         128 x 192 FIFO (160 used) on three 128x64 1R1W macros
+``vge_strip_writer``       output register, STATUS insertion, completed-strip count
+``vge_mbist``              March C- on all 21 macros, result capture, STATUS beat
+``vge_clock_gate``         wrapper of the ICG cell
+``vge_reset_sync``         reset synchronizer with test bypass
+``vge_sram_sp_256x64``     ``fakeram_256x64`` with its collar
+``vge_sram_rf_128x64``     ``fakeregfile_128x64`` with its collar
+========================== ==========================================================
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk``. ``rst`` is the synchronous logic reset (active
+high). ``bist_active`` is high from the cycle after a ``BIST`` packet leaves the
+ingress skid register until its STATUS beat has been queued. Every unit that
+holds strip state treats it as a synchronous clear and stays idle while it is
+high.
+
+Streams use valid/ready with the usual rules (``*_valid``, ``*_ready``,
+``*_data``). Requests to the record store and the FIFOs' macros come from flops
+or shallow logic, because they travel up to 230 um to the collars.
+
+Ingress
+~~~~~~~
+
+The skid register holds two packets, so ``seg_ready`` is a flop. Packets leave
+it in order and are checked against the strip open state. A discarded packet
+increments ``discard_count``. A ``BIST`` packet raises ``bist_start`` for one
+cycle, closes the open strip and stops the ingress until ``bist_done``.
+
+The FIFO word is the packet, with one change: a ``STRIP_BEGIN`` that arrives in
+an open strip has bit 124 set, which tells the binner to end the open strip
+with ``error`` first.
+
+============================= ===== ===================================================
+signal                        dir   function
+============================= ===== ===================================================
+``fifo_valid/ready/data``     out   checked packets to the segment FIFO
+``bist_start``                out   one cycle, the ``BIST`` packet left the skid register
+``bist_done``                 in    one cycle, the STATUS beat is queued
+``config_width[9:0]``         out   most recently accepted ``CONFIG`` (512 after reset)
+``config_fill``               out   its fill rule
+``discard_count[15:0]``       out   saturating count of discarded packets
+``discard_clear``             in    one cycle, the STATUS beat took the count
+``strips_begun[9:0]``         out   ``STRIP_BEGIN`` packets passed to the FIFO, modulo 1024
+============================= ===== ===================================================
+
+Binner and run former
+~~~~~~~~~~~~~~~~~~~~~
+
+The binner pops the FIFO and sends items to the run former: records, strip
+begins and strip ends. It latches ``CONFIG`` values in a pending register and
+copies them into the strip's item at ``STRIP_BEGIN``. While ``bist_active`` is
+high it loads the pending register from the ingress shadow (``config_width``,
+``config_fill``), so an accepted ``CONFIG`` survives BIST.
+
+========================= ===== ==========================================================
+signal                    dir   function
+========================= ===== ==========================================================
+``item_valid/ready``      out   item handshake
+``item_kind[1:0]``        out   0 record, 1 strip begin, 2 strip end
+``item_data[63:0]``       out   record; begin: row [8:0], width [18:9], fill [19];
+                                end: error [0]
+========================= ===== ==========================================================
+
+The run former takes a set at a strip begin (``fill_request``, then
+``fill_grant`` with ``fill_set``), sorts each 16 records stably by tile column
+in a double-buffered insertion buffer, and writes each run to the fill set.
+Record i of the strip belongs to run j = i / 16. Runs 0 to 31 go to banks 0 and
+1 and runs 32 to 63 to banks 2 and 3, alternating within the half: bank
+2 (j / 32) + (j mod 2), address 16 ((j mod 32) / 2) + (i mod 16). At a strip end
+it writes the last partial run and then raises ``fill_done`` with the strip's
+descriptor: row, width, fill rule, record count (0 to 1,024), overflow and
+error.
+
+Set pool
+~~~~~~~~
+
+Each set is free, filling, filled, sorting, sorted or covering, and each holds
+a descriptor. The pool starts a sort (``sort_start`` with ``sort_source_set``,
+``sort_scratch_set`` and the count) when the sorter is idle and a filled and a
+free set exist. The sorter answers ``sort_done`` with ``sort_result_set``,
+which becomes sorted, and the other set becomes free. The pool starts coverage
+(``cover_start`` with ``cover_set`` and its descriptor) when coverage is idle
+and a sorted set exists. Coverage raises ``cover_release`` once the last read
+of the set has returned, and the set becomes free. The sorter has priority for
+a free set, and ``fill_grant`` is withheld from the last free set while a
+filled set waits. Filled and sorted sets are served in strip order.
+``bist_active`` frees every set.
+
+Record store
+~~~~~~~~~~~~
+
+Bank b of set s is macro 4s + b. Each cycle every bank takes the request of
+the unit that owns its set: the run former for the fill set, the sorter for
+its read and write sets, coverage for the covering set, and BIST over all of
+them. The sorter never reads and writes one set in the same pass.
+
+========================================= ===== ==============================================
+signal                                    dir   function
+========================================= ===== ==============================================
+``fill_active``, ``fill_set[1:0]``        in    fill set
+``fill_we``, ``fill_bank[1:0]``,          in    one write a cycle
+``fill_addr[7:0]``, ``fill_data[63:0]``
+``sort_active``, ``sort_read_set[1:0]``,  in    the sorter's two sets in this pass
+``sort_write_set[1:0]``
+``sort_re[3:0]``, ``sort_raddr[31:0]``    in    a read per bank of the read set
+``sort_we[3:0]``, ``sort_waddr[31:0]``,   in    a write per bank of the write set
+``sort_wdata[255:0]``
+``sort_rdata[255:0]``                     out   read data, bank b in bits [64b+63:64b]
+``cover_active``, ``cover_set[1:0]``      in    covering set
+``cover_re``, ``cover_bank[1:0]``,        in    one read a cycle
+``cover_addr[7:0]``
+``cover_rdata[63:0]``                     out   read data
+========================================= ===== ==============================================
+
+Read data of a request made in cycle t is on ``sort_rdata`` or ``cover_rdata``
+in cycle t + 3: the collar registers the request at the end of cycle t, the
+macro reads at the end of t + 1, and the capture flop holds the word in t + 2.
+The set and bank select after the capture flop is the only logic on the way to
+the reading unit's first flop, which takes the word at the end of t + 3.
+
+Sorter
+~~~~~~
+
+Two merge engines work side by side, one on each half, each at one record a
+cycle. Pass p (1 to 5) merges runs of 16 x 2^(p-1) records pairwise, run 2m
+from the half's first bank and run 2m + 1 from its second, and writes run m to
+bank m mod 2 of the half in the other set at address (m div 2) x 2^(p+4). A tie
+goes to the earlier run, and an odd last run passes through unchanged. Pass 5
+writes its run of up to 512 striped over the half's two banks (record j in bank
+j mod 2, address j div 2). The final merge takes the two halves, a tie going to
+the first half, and writes record i to bank i mod 4 at address i div 4. Passes
+ping-pong between the two sets, so the result lies in the source set. Every
+strip takes all five passes and the final merge, so the sorted layout never
+varies. Each engine keeps a prefetch queue per bank that covers the 3-cycle
+read latency. The engine's one-cycle loop is the key compare of its two head
+registers and the pop of the chosen queue.
+
+Coverage
+~~~~~~~~
+
+Coverage reads record i of the sorted set from bank i mod 4, address i div 4,
+one a cycle, and computes the contributions of ``interface.rst`` for
+``COVER_ROWS`` rows a cycle (4 planned, 2 accepted). The three row-line
+crossings and three column-line crossings of each record come from six
+pipelined restoring dividers. The backdrop carry is the one-cycle loop of the
+block: a signed 8-bit add per row plus the strip-start select. When the tile
+column changes, the finished tile leaves as a TILE beat, and a SPAN beat covers
+any gap before the next record tile. After the last record, the last tile and
+any SPAN to column W - 1 leave, the final beat carrying ``last``.
+
+============================== ===== ======================================================
+signal                         dir   function
+============================== ===== ======================================================
+``cover_start``                in    start of a strip, with ``cover_set`` and descriptor
+``cover_busy``                 out   a strip is in progress
+``cover_release``              out   one cycle, the last read of the set has returned
+``beat_valid/ready/data``      out   beats to the strip FIFO, in the port's format
+============================== ===== ======================================================
+
+Strip writer and BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+The writer pops the strip FIFO into the output register, whose load enable is
+``!strip_valid | strip_ready``. It counts last beats taken at the port in
+``strips_done[9:0]``. A STATUS beat from the BIST controller
+(``status_valid/ready/data``) enters the output register as soon as it is free.
+When it does, ``strips_done`` is loaded from ``strips_begun``.
+
+The BIST controller raises ``bist_active`` after ``bist_start``, runs March C-
+over a pipelined broadcast bus to the 21 collars, keeps the first failure from
+their ``bist_fail`` outputs, and then forms the STATUS beat. Its aborted count
+is ``strips_begun - strips_done`` (modulo 1024) in the cycle the beat is queued.
+It then raises ``bist_done`` and ``discard_clear`` for one cycle.
+
+Collars
+~~~~~~~
+
+Each macro wrapper holds a flop on every input pin of the macro, with the BIST
+select mux between the flop and the pin, a BIST select flop of its own, and a
+capture flop on every read data bit with nothing between the pin and that
+flop. The BIST comparator reads the capture flop. The collar's clock gate is
+enabled by a request, by a request still held in its flops, by BIST and by
+reset. Wrapper instances are named ``u_mem_NN`` with NN the two-digit macro
+index of ``interface.rst``, and the macro inside each is ``u_macro``.
+
+The BIST bus (``bist_sel``, ``bist_write``, ``bist_read``, ``bist_addr[7:0]``,
+``bist_data``, ``bist_expect``) carries one operation a cycle, with one data
+bit repeated over the word. Each wrapper returns ``bist_fail``, a flop set when
+its read data differs from ``bist_expect`` repeated. The 128-word wrappers
+ignore operations at addresses 128 and above.
+
+Clocks, reset and modes
+-----------------------
+
+``clk`` is the only clock. Every register and macro is on it, and there is no
+asynchronous domain. Clock gating uses ``vge_clock_gate``, at most one on any
+clock branch, with ``scan_en`` on the test enable and the enable forced on while
+``rst`` is asserted, so gated registers reset too.
+
+``rst_n`` passes a two-flop synchronizer (``vge_reset_sync``). Its output is the
+port reset, which clears ``seg_ready`` and ``strip_valid``, and one more flop
+gives ``rst``. In ``test_mode`` the synchronizer is bypassed.
+
+==============  ========  ===========================  ==================================
+mode            clk       held by case analysis        what is timed
+==============  ========  ===========================  ==================================
+``func``        1.0 GHz   ``scan_en`` 0, ``test_mode``  functional and BIST paths, port
+                          0                            budgets
+``scan_shift``  100 MHz   ``scan_en`` 1, ``test_mode``  shift paths through 8 chains
+                          1
+``mbist``       1.0 GHz   ``scan_en`` 0, ``test_mode``  as ``func``
+                          0
+==============  ========  ===========================  ==================================
