@@ -114,8 +114,8 @@ For every strip the block sends, in increasing tile column:
 * nothing for tiles without records whose alpha is zero.
 
 Exactly one beat of each strip has ``last`` set: its final beat. A strip that
-sends nothing else sends one SPAN beat with run length 0, tile column 0, alpha
-0 and ``last`` set. Strips leave in the order of their ``STRIP_BEGIN``
+sends nothing else sends one SPAN beat with its strip row, run length 0, tile
+column 0, alpha 0, ``last`` set and ``error`` as for any last beat. Strips leave in the order of their ``STRIP_BEGIN``
 packets.
 
 A STATUS beat carries kind 2, ``last`` 0, row, column and length 0, and:
@@ -186,8 +186,8 @@ binned in these steps.
 4. Splitting: the clipped segment is cut at every x = 1024k (k = 0 to W) that
    lies strictly between its two x values, at the point
    (1024k, ``cross_y``(P0', P1', 1024k)) of the clipped endpoints.
-5. Each piece keeps the direction of the segment. A piece with x at or above
-   1024W is dropped. A piece at or left of x = 0 is moved onto x = 0 (its y
+5. Each piece keeps the direction of the segment. A piece whose smaller x is
+   at or above 1024W is dropped, a vertical piece on x = 1024W too. A piece at or left of x = 0 is moved onto x = 0 (its y
    values are kept) and belongs to tile 0. Any other piece belongs to tile
    floor(x_min / 1024) and is moved into tile-local x by subtracting 1024 times
    the tile column. A vertical piece on x = 1024k belongs to tile k.
@@ -266,9 +266,11 @@ beat. When it is accepted:
    any(r0)}, elements 0 to 5, with all-zero and all-one words, over addresses
    0 to 255. The 128-word macros take part at addresses 0 to 127 only.
 5. The STATUS beat follows the last beat already offered. Its aborted count is
-   the number of accepted ``STRIP_BEGIN`` packets whose strip's last beat had
-   not been taken when the STATUS beat was formed. Strips leave in order, so
-   the count names them: they are the latest strips begun.
+   the number of ``STRIP_BEGIN`` packets accepted before the ``BIST`` packet
+   (since reset or the previous STATUS beat) whose strip's last beat had not
+   been taken when the STATUS beat was formed, modulo 1,024. Strips leave in
+   order, so the count names them: they are the latest strips begun. A packet
+   held in the cycle after the ``BIST`` packet counts as a packet after it.
 
 The first failure is the earliest failing read. Among reads that fail in the
 same cycle the lowest macro index is reported.
@@ -298,6 +300,7 @@ configuration returns to width 512 and nonzero, and the counters are cleared.
 A beat that was being offered is withdrawn, since the compositor is reset
 together with the block.
 
+A packet taken in a cycle before ``seg_ready`` falls is dropped with the rest.
 After ``rst_n`` rises, ``seg_ready`` rises within 6 cycles. A packet offered
 earlier is held by its source until then, and is accepted normally.
 

@@ -256,3 +256,77 @@ mode            clk       held by case analysis        what is timed
 ``mbist``       1.0 GHz   ``scan_en`` 0, ``test_mode``  as ``func``
                           0
 ==============  ========  ===========================  ==================================
+
+Budgets
+-------
+
+Strip time
+~~~~~~~~~~
+
+The sorter sets the throughput. Each of the five passes moves every record of
+a half once, at one record a cycle in each engine, so a full strip (512 records
+a half) takes 512 cycles a pass plus the pipeline overhead of about 8 cycles:
+the read latency of 3, the prefetch queue and the write. The final merge moves
+all 1,024 records through one engine.
+
+=========================== ===============================
+step                        cycles for 1,024 records
+=========================== ===============================
+passes 1 to 5               5 x (512 + 8) = 2,600
+final merge                 1,024 + 8 = 1,032
+sort                        3,632
+budget                      4,096 (11% to spare)
+=========================== ===============================
+
+The binner and run former write one record a cycle, and coverage reads one a
+cycle at ``COVER_ROWS`` = 4 (two cycles at 2, 2,048 cycles a strip), so neither
+limits the rate while a strip's segments are binned without a stall. A segment
+that needs a strip-line clip waits for one divider result before its first
+record, which the FIFO in front of the binner absorbs.
+
+BIST time
+~~~~~~~~~
+
+March C- performs 256 + 4 x 512 + 256 = 2,560 operations on every macro in
+parallel, one a cycle. Flushing the pipeline, the broadcast and compare
+latency and the STATUS beat add a few tens of cycles, so the test takes about
+2,600 cycles against the limit of 6,000. The flush does not wait for strips in
+flight, so the figure is the same within a few cycles whether the block is idle
+or busy.
+
+Outline
+~~~~~~~
+
+The first estimate is 8,100 um2 of cells (about 12,000 flops at 0.36 um2 after
+scan, 3,250 of them in collars, and 38,000 other cells at 0.10 um2) and
+12,640 um2 of macros (16 x 16.72 x 42.0 um and 5 x 8.36 x 33.6 um). At 54%
+starting utilization the core is about 38,400 um2, or 248 x 155 um at 1.6:1. The
+outline is set from the synthesized area and fixed at RTL freeze.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. With 30 ps of
+setup uncertainty, an input with 450 ps of outside delay leaves 520 ps to reach
+its first flop, setup included. ``strip_ready`` spends this on the load enable of
+the 161 flops of the output register, which takes a buffer tree of about four
+levels and a mux. An output with 400 ps of outside delay leaves 570 ps from the
+clock edge to the pin, which covers the flop's clock-to-output and the wire to
+the east edge.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The clock enters at the south centre. The farthest sinks lie about 245 um away,
+which takes about six LVT buffer stages and one clock gate, about 330 ps at SS
+with OCV, against the limit of 350 ps. The macros' clock pins are tapped one or
+two levels above their collars' leaves, so they are clocked 50 to 80 ps ahead of
+the collar flops. That covers the macros' 50 ps input hold without buffers, and
+costs only input setup paths, which have over 600 ps to spare.
+
+Power
+~~~~~
+
+The macros draw 16 x 1.5 + 5 x 1.0 = 29 mW at 1.0 GHz. The static drop limit of
+3% applies to each rail, fed at the crossings of the block's M7 straps with the
+SoC's M8 straps, which are assumed every 24 um.

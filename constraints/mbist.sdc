@@ -1,0 +1,46 @@
+# times in ps, loads in fF
+
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their arcs carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Scan is off while BIST runs. The collar select flops are held by nothing,
+# because they switch at speed.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizer is bypassed only in scan test.
+set_case_analysis 0 [get_ports test_mode]
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 450 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 400 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Note that strip_ready drives the load enable of the output register directly,
+# so its 450 ps budget leaves about 520 ps for that fanout of 161 flops.
+
+# reset
+# rst_n is asynchronous at the port and only the synchronizer's first stage samples
+# it in this mode. One period bounds its wire so that the reset latency of the
+# specification holds.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
+# The synchronizer resolves an rst_n edge at any time, so rst_n has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,45 @@
+include = "signoff/chalcocite_vge.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/1_synth.v"
+odb = "build/flow/final/6_final.odb"
+gds = "build/flow/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the functional comparison holds shift and test mode off"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asynchronous at the port and passes the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "in scan test the synchronizer is bypassed and rst_n is driven by the tester as a static input"
