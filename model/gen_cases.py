@@ -576,6 +576,9 @@ def case_strips():
     case.send_all(discards(rng)[:3])
 
     case.note("output held and released")
+    # the held section needs an empty block: with the output stopped, the
+    # four record sets and both FIFOs hold fewer packets than it sends
+    case.drain()
     case.ready(False)
     for row in range(113, 121):
         case.send_all(strip_words(row, scene(rng, row, 512, 5)))

@@ -36,35 +36,37 @@ module vge_coverage_accumulate #(
     wire tile_start = record_slice & ~difference_phase & difference_new_tile;
     wire event_fire = difference_valid & ~difference_phase & (difference_end | (difference_new_tile & ~difference_first));
 
-    // each tile starts its accumulators at zero and adds its backdrop to
-    // bits 24 to 17 when it finishes, which keeps the loop a plain add
+    // a new tile loads the first contribution on top of 131072 times its
+    // backdrop, so the loop itself stays a plain add
     wire [399:0] accumulators;
     wire [31:0]  backdrops;
 
+    wire accumulator_clk;
+    vge_clock_gate u_gate_accumulator (
+        .clk(clk),
+        .enable((advance & record_slice) | rst),
+        .test_enable(scan_en),
+        .gated_clk(accumulator_clk)
+    );
+
     generate
         if (PHASES == 1) begin : g_single
-            wire accumulator_clk;
-            vge_clock_gate u_gate (
-                .clk(clk),
-                .enable((advance & record_slice) | rst),
-                .test_enable(scan_en),
-                .gated_clk(accumulator_clk)
-            );
-            reg [399:0] accumulator;
-            reg [31:0]  backdrop;
+            reg  [399:0] accumulator;
+            reg  [31:0]  backdrop;
             wire [399:0] accumulator_next;
             wire [31:0]  backdrop_next;
-            genvar pixel;
-            for (pixel = 0; pixel < 16; pixel = pixel + 1) begin : g_pixel
-                wire [24:0] addend = {{4{difference[21*pixel+20]}}, difference[21*pixel+20:21*pixel]};
-                wire [24:0] sum = accumulator[25*pixel+24:25*pixel] + addend;
-                assign accumulator_next[25*pixel+24:25*pixel] = difference_new_tile ? addend : sum;
-            end
             genvar row;
+            genvar pixel;
             for (row = 0; row < 4; row = row + 1) begin : g_row
-                wire [7:0] old = difference_first ? 8'd0 : backdrop[8*row+7:8*row];
+                wire [7:0] present = difference_first ? 8'd0 : backdrop[8*row+7:8*row];
                 wire [7:0] step = difference_winding_negative ? 8'hff : 8'h01;
-                assign backdrop_next[8*row+7:8*row] = difference_cross[row] ? old + step : old;
+                assign backdrop_next[8*row+7:8*row] = difference_cross[row] ? present + step : present;
+                for (pixel = 4 * row; pixel < 4 * row + 4; pixel = pixel + 1) begin : g_pixel
+                    wire [24:0] addend = {{4{difference[21*pixel+20]}}, difference[21*pixel+20:21*pixel]};
+                    wire [24:0] start = {addend[24:17] + present, addend[16:0]};
+                    wire [24:0] sum = accumulator[25*pixel+24:25*pixel] + addend;
+                    assign accumulator_next[25*pixel+24:25*pixel] = difference_new_tile ? start : sum;
+                end
             end
             always @(posedge accumulator_clk) begin
                 accumulator <= accumulator_next;
@@ -76,30 +78,24 @@ module vge_coverage_accumulate #(
             // every slice adds to the front group, writes the back group and
             // moves the back group to the front, so no select sits in the loop
             // and rows 0 and 1 are back in front after the second slice
-            wire accumulator_clk;
-            vge_clock_gate u_gate (
-                .clk(clk),
-                .enable((advance & record_slice) | rst),
-                .test_enable(scan_en),
-                .gated_clk(accumulator_clk)
-            );
-            reg [199:0] front;
-            reg [199:0] back;
-            reg [15:0]  front_backdrop;
-            reg [15:0]  back_backdrop;
+            reg  [199:0] front;
+            reg  [199:0] back;
+            reg  [15:0]  front_backdrop;
+            reg  [15:0]  back_backdrop;
             wire [199:0] back_next;
             wire [15:0]  back_backdrop_next;
-            genvar pixel;
-            for (pixel = 0; pixel < 8; pixel = pixel + 1) begin : g_pixel
-                wire [24:0] addend = {{4{difference[21*pixel+20]}}, difference[21*pixel+20:21*pixel]};
-                wire [24:0] sum = front[25*pixel+24:25*pixel] + addend;
-                assign back_next[25*pixel+24:25*pixel] = difference_new_tile ? addend : sum;
-            end
             genvar row;
+            genvar pixel;
             for (row = 0; row < 2; row = row + 1) begin : g_row
-                wire [7:0] old = difference_first ? 8'd0 : front_backdrop[8*row+7:8*row];
+                wire [7:0] present = difference_first ? 8'd0 : front_backdrop[8*row+7:8*row];
                 wire [7:0] step = difference_winding_negative ? 8'hff : 8'h01;
-                assign back_backdrop_next[8*row+7:8*row] = difference_cross[row] ? old + step : old;
+                assign back_backdrop_next[8*row+7:8*row] = difference_cross[row] ? present + step : present;
+                for (pixel = 4 * row; pixel < 4 * row + 4; pixel = pixel + 1) begin : g_pixel
+                    wire [24:0] addend = {{4{difference[21*pixel+20]}}, difference[21*pixel+20:21*pixel]};
+                    wire [24:0] start = {addend[24:17] + present, addend[16:0]};
+                    wire [24:0] sum = front[25*pixel+24:25*pixel] + addend;
+                    assign back_next[25*pixel+24:25*pixel] = difference_new_tile ? start : sum;
+                end
             end
             always @(posedge accumulator_clk) begin
                 front <= back;
@@ -113,7 +109,6 @@ module vge_coverage_accumulate #(
     endgenerate
 
     // tile in progress
-    reg [31:0] tile_backdrop;
     reg [8:0] tile_column;
     reg       have_tile;
 
@@ -126,7 +121,6 @@ module vge_coverage_accumulate #(
     );
 
     always @(posedge tile_clk) begin
-        tile_backdrop <= difference_first ? 32'd0 : backdrops;
         tile_column <= difference_column;
     end
 
@@ -147,24 +141,18 @@ module vge_coverage_accumulate #(
     // pixel values of the finished tile
     reg [287:0] value;
     reg [24:0]  total;
-    reg [7:0]   high;
-    reg [17:0]  low;
     reg [17:0]  negated;
-    reg [7:0]   base;
     integer p;
     always @(*) begin
         for (p = 0; p < 16; p = p + 1) begin
             total = accumulators[25*p +: 25];
-            base = tile_backdrop[8*(p/4) +: 8];
-            high = total[24:17] + base;
-            low = {total[17] ^ base[0], total[16:0]};
-            negated = 18'd0 - low;
+            negated = 18'd0 - total[17:0];
             if (fill) begin
-                value[18*p +: 18] = low[17] ? negated : low;
-            end else if (~high[7]) begin
-                value[18*p +: 18] = (high != 8'd0) ? 18'd131072 : {1'b0, low[16:0]};
+                value[18*p +: 18] = total[17] ? negated : total[17:0];
+            end else if (~total[24]) begin
+                value[18*p +: 18] = (total[24:17] != 8'd0) ? 18'd131072 : {1'b0, total[16:0]};
             end else begin
-                value[18*p +: 18] = ((high == 8'hff) & (low[16:0] != 17'd0)) ? negated : 18'd131072;
+                value[18*p +: 18] = ((total[24:17] == 8'hff) & (total[16:0] != 17'd0)) ? negated : 18'd131072;
             end
         end
     end
