@@ -1,5 +1,5 @@
 module chalcocite_vge #(
-    parameter COVER_ROWS = 4
+    parameter COVER_ROWS = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,

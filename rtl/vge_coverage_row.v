@@ -98,7 +98,6 @@ module vge_coverage_row #(
     // to the row lines gives the same value as clamping it to the row piece
     wire [2:0] factor_row = ends_phase ? SECOND_ROW : FIRST_ROW;
     wire [8:0] height = ends_bottom_y - {1'b0, ends_top_y};
-    wire left_is_top = ends_top_x < ends_bottom_x;
     wire [11:0] x_sum = {1'b0, ends_top_x} + {1'b0, ends_bottom_x};
 
     wire [47:0] factor_x;
@@ -118,10 +117,12 @@ module vge_coverage_row #(
             wire [8:0] clamped_y = (cross_band < factor_row) ? 9'd0
                                  : (cross_band == factor_row) ? {1'b0, cross_y[11*k-4:11*k-11]}
                                  : 9'd256;
-            wire [8:0] height_partial = left_is_top ? clamped_y - {1'b0, ends_top_y} : ends_bottom_y - clamped_y;
+            // where u splits the piece, the end left of u is the end with the
+            // smaller x
+            wire [8:0] height_partial = top_left_of ? clamped_y - {1'b0, ends_top_y} : ends_bottom_y - clamped_y;
             wire [11:0] width_top = U - {1'b0, ends_top_x};
             wire [11:0] width_bottom = U - {1'b0, ends_bottom_x};
-            assign factor_x[12*k-1:12*k-12] = full ? TWICE_U - x_sum : left_is_top ? width_top : width_bottom;
+            assign factor_x[12*k-1:12*k-12] = full ? TWICE_U - x_sum : top_left_of ? width_top : width_bottom;
             assign factor_y[9*k-1:9*k-9] = (~ends_present | (none & ~full)) ? 9'd0
                                          : full ? height
                                          : height_partial;
