@@ -1,7 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PRECIOUS: $(FLOW_BUILD)/keys/%
 
 PROJECT_DIR := $(abspath .)
 RTL_DIR ?= $(PROJECT_DIR)/rtl
@@ -13,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_BUILD
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth/1_synth.v
+.PRECIOUS: $(FLOW_BUILD)/keys/%
 
 # The platform sets its own list, so ours goes on make's command line. DFFHQx4 is
 # the only flop with Q and has no scan twin.
@@ -105,11 +105,12 @@ $(FLOW_BUILD)/reports/4_place_timing_%.rpt: $(FLOW_BUILD)/keys/timing_%
 	$(call run_stage,timing_$*,flow/timing.tcl)
 
 # floorplan targets, macros and supplies
-$(FLOW_BUILD)/keys/check_floorplan: $(FLOW_BUILD)/4_place.odb scripts/check_floorplan.tcl flow/settings.tcl \
-		signoff/chalcocite_vge.limits.toml FORCE
+$(FLOW_BUILD)/keys/check_floorplan: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/2_floorplan.odb scripts/check_floorplan.tcl \
+		flow/settings.tcl signoff/chalcocite_vge.limits.toml FORCE
 	$(call KEY)
 
 $(FLOW_BUILD)/reports/check_floorplan.ok: export CHECK_DB = $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/reports/check_floorplan.ok: export CHECK_FLOORPLAN_DB = $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/reports/check_floorplan.ok: $(FLOW_BUILD)/keys/check_floorplan
 	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl)
 	touch $@

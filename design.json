@@ -57,6 +57,7 @@
       "+test=workload",
       "+test=bist_busy",
       "+test=bist_fault +sram_fault_mem=13 +sram_fault_addr=201 +sram_fault_bit=45",
+      "+test=bist_fault +sram_couple_mem=19 +sram_couple_aggressor=100 +sram_couple_victim=37 +sram_couple_bit=7",
       "+test=bist_full +ready=toggle +seed=4",
       "+test=sort +ready=toggle +seed=5",
       "+test=geometry +ready=toggle +seed=6",

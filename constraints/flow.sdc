@@ -35,9 +35,16 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # so its 450 ps budget leaves about 520 ps for that fanout of 161 flops.
 
 # reset
-# rst_n is asynchronous at the port. With test_mode free it also reaches the logic
-# reset through the synchronizer bypass, which the period bounds as in functional
-# operation.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
+# rst_n is asynchronous at the port. With test_mode free it also reaches every
+# register through the synchronizer bypass, which only scan test uses, so it gets
+# the scan shift period.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
 # The synchronizer resolves an rst_n edge at any time, so rst_n has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
+
+# test controls
+# scan_en and test_mode are held at 0 in functional and BIST operation and move
+# only in scan test, which runs at 10 ns. They are bounded by that period here,
+# since their 20,000-load trees can't be built for 1 GHz and need not be. Hold
+# stays timed.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 10000

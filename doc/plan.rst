@@ -71,9 +71,9 @@ it in order and are checked against the strip open state. A discarded packet
 increments ``discard_count``. A ``BIST`` packet raises ``bist_start`` for one
 cycle, closes the open strip and stops the ingress until ``bist_done``.
 
-The FIFO word is the packet, with one change: a ``STRIP_BEGIN`` that arrives in
-an open strip has bit 124 set, which tells the binner to end the open strip
-with ``error`` first.
+The FIFO word is the packet, with one change: bit 124 is set on a
+``STRIP_BEGIN`` that arrives in an open strip, which tells the binner to end
+the open strip with ``error`` first, and cleared on every other packet.
 
 ============================= ===== ===================================================
 signal                        dir   function
@@ -127,8 +127,8 @@ which becomes sorted, and the other set becomes free. The pool starts coverage
 (``cover_start`` with ``cover_set`` and its descriptor) when coverage is idle
 and a sorted set exists. Coverage raises ``cover_release`` once the last read
 of the set has returned, and the set becomes free. The sorter has priority for
-a free set, and ``fill_grant`` is withheld from the last free set while a
-filled set waits. Filled and sorted sets are served in strip order.
+a free set, and ``fill_grant`` is withheld while a filled set waits, which
+also keeps the last free set for the sorter. Filled and sorted sets are served in strip order.
 ``bist_active`` frees every set.
 
 Record store
@@ -159,7 +159,8 @@ signal                                    dir   function
 
 Read data of a request made in cycle t is on ``sort_rdata`` or ``cover_rdata``
 in cycle t + 3: the collar registers the request at the end of cycle t, the
-macro reads at the end of t + 1, and the capture flop holds the word in t + 2.
+macro reads at the end of t + 1, its output holds the word in t + 2, and the
+capture flop holds it in t + 3.
 The set and bank select after the capture flop is the only logic on the way to
 the reading unit's first flop, which takes the word at the end of t + 3.
 
@@ -208,7 +209,8 @@ Strip writer and BIST
 The writer pops the strip FIFO into the output register, whose load enable is
 ``!strip_valid | strip_ready``. It counts last beats taken at the port in
 ``strips_done[9:0]``. A STATUS beat from the BIST controller
-(``status_valid/ready/data``) enters the output register as soon as it is free.
+(``status_valid/ready/data``) enters the output register only when it is empty,
+so no path runs from ``strip_ready`` to the BIST controller.
 When it does, ``strips_done`` is loaded from ``strips_begun``.
 
 The BIST controller raises ``bist_active`` after ``bist_start``, runs March C-
@@ -223,9 +225,12 @@ Collars
 Each macro wrapper holds a flop on every input pin of the macro, with the BIST
 select mux between the flop and the pin, a BIST select flop of its own, and a
 capture flop on every read data bit with nothing between the pin and that
-flop. The BIST comparator reads the capture flop. The collar's clock gate is
-enabled by a request, by a request still held in its flops, by BIST and by
-reset. Wrapper instances are named ``u_mem_NN`` with NN the two-digit macro
+flop. The write mask of the 128-word macros is tied to all ones. The BIST
+comparator reads the capture flop. The collar's clock gate is enabled by a
+request, by a request still held in its flops (so that the macro's enables
+return to 0), by a read in flight to the capture flop, by BIST and by reset.
+The macro's own clock pin is not gated, so that the tree can tap it ahead of
+the collar flops. Wrapper instances are named ``u_mem_NN`` with NN the two-digit macro
 index of ``interface.rst``, and the macro inside each is ``u_macro``.
 
 The BIST bus (``bist_sel``, ``bist_write``, ``bist_read``, ``bist_addr[7:0]``,
@@ -278,11 +283,14 @@ sort                        3,632
 budget                      4,096 (11% to spare)
 =========================== ===============================
 
-The binner and run former write one record a cycle, and coverage reads one a
-cycle at ``COVER_ROWS`` = 4 (two cycles at 2, 2,048 cycles a strip), so neither
-limits the rate while a strip's segments are binned without a stall. A segment
-that needs a strip-line clip waits for one divider result before its first
-record, which the FIFO in front of the binner absorbs.
+Coverage takes one record a cycle at ``COVER_ROWS`` = 4 and two at 2, about
+2,080 cycles for a full strip, so it does not limit the rate. The binner writes
+up to one record a cycle. It keeps segments in order in an 8-entry buffer, and
+a segment that needs a strip-line clip holds its entry for about 29 cycles
+while the clip divider works. Segments without a clip run at about 0.57 a
+cycle and clipped ones at about 0.27, so a strip of 1,024 single-record clipped
+segments takes about 3,740 cycles to bin. That is still inside the 4,096-cycle
+budget, but above the sorter's 3,632, so such strips are set by the binner.
 
 BIST time
 ~~~~~~~~~

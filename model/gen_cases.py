@@ -330,6 +330,22 @@ def case_bist_full():
     case.send_all([vge.end_packet(), vge.raw_packet(6)])
     case.drain()
     case.send(vge.bist_packet())
+    case.drain()
+
+    case.note("bist with coverage stopped inside a strip")
+    case.send(vge.config_packet(512, vge.NONZERO))
+    case.ready(False)
+    # 500 TILE beats overfill the strip FIFO, so coverage stops inside the
+    # strip, with records of neighbouring tiles still in its dividers
+    base = TILE * 102
+    sliver = [(TILE * 6 + 100, base + 300), (TILE * 506 - 100, base + 360),
+              (TILE * 506 - 100, base + 700), (TILE * 6 + 100, base + 620)]
+    case.send_all(strip_words(102, contour_segments(sliver)))
+    case.wait(8000)
+    case.send(vge.bist_packet())
+    case.wait(300)
+    case.ready(True)
+    case.send_all(strip_words(103, scene(rng, 103, 512, 6)))
     return case
 
 
@@ -446,6 +462,36 @@ def degenerate(row, width):
     ]
 
 
+def right_edge_shapes(row, width):
+    base = TILE * row
+    edge = TILE * width
+    segments = contour_segments(rectangle(edge - 5000, base + 100, edge + 5000, base + 900))
+    segments += contour_segments([(edge - 8000, base), (edge + 3000, base + 512), (edge - 8000, base + TILE)])
+    segments += contour_segments(rectangle(edge - 200, base + 300, edge + 9000, base + 400))
+    return segments
+
+
+def remainder_triangles(rng, row, count):
+    """Triangles whose long edge is cut at a tile edge with a remainder of dx - 1 or dx - 2."""
+    base = TILE * row
+    segments = []
+    while len(segments) < 3 * count:
+        column = rng.randint(1, 500)
+        left = TILE * column - rng.randint(200, 900)
+        right = TILE * column + rng.randint(200, 900)
+        top = base + rng.randint(0, 300)
+        bottom = base + rng.randint(500, TILE)
+        if (TILE * column - left) * (bottom - top) % (right - left) < right - left - 2:
+            continue
+        notch = bottom - rng.randint(60, 250)
+        if rng.random() < 0.5:
+            points = [(left, top), (right, bottom), (right, notch)]
+        else:
+            points = [(right, top), (left, bottom), (left, notch)]
+        segments += contour_segments(points, rng.random() < 0.5)
+    return segments
+
+
 def corner_shapes(row):
     base = TILE * row
     segments = contour_segments([(px(6), base + px(1)), (px(8), base + px(2)), (px(6), base + px(3))])
@@ -482,6 +528,10 @@ def case_geometry():
         *contour_segments(rectangle(px(399), TILE * 2 + 300, px(2047), TILE * 2 + 400)),
         *contour_segments(rectangle(px(100), TILE * 2 + 500, px(401), TILE * 2 + 600)),
     ]))
+    for width in (200, 400):
+        case.send(vge.config_packet(width, vge.NONZERO))
+        case.note(f"right edge at width {width}")
+        case.send_all(strip_words(2, right_edge_shapes(2, width)))
     case.send(vge.config_packet(1, vge.EVEN_ODD))
     case.send_all(strip_words(2, scene(rng, 2, 1, 4)))
     case.send(vge.config_packet(512, vge.NONZERO))
@@ -489,6 +539,13 @@ def case_geometry():
     case.note("vertices on tile edges and corners")
     for row in (0, 1):
         case.send_all(strip_words(row, corner_shapes(row)))
+
+    # a rectangle whose top and bottom edges lie inside pixel rows: tiles 1
+    # to 3 get row 1's coverage only from the left-edge terms of the
+    # horizontal records
+    case.note("horizontal edges inside a pixel row")
+    case.send_all(strip_words(0, contour_segments(rectangle(px(2), 384, px(14), 768))))
+    case.send_all(strip_words(0, contour_segments(reverse(rectangle(px(2), 384, px(14), 640)))))
     case.send(vge.config_packet(512, vge.EVEN_ODD))
     case.send_all(strip_words(1, corner_shapes(1)))
     case.send(vge.config_packet(512, vge.NONZERO))
@@ -497,6 +554,11 @@ def case_geometry():
     words = text_line(px(3), px(20), "AHOVX4") + text_line(px(90), px(18), "4XOHA", 2)
     for row in range(5, 11):
         case.send_all(strip_words(row, words))
+
+    case.note("cuts whose remainder is within 2 of the divisor")
+    remainders = random.Random(61)
+    for row in (12, 13):
+        case.send_all(strip_words(row, remainder_triangles(remainders, row, 8)))
 
     case.note("degenerate segments")
     for width in (512, 100, 7):
@@ -696,6 +758,7 @@ RUNS = [
     "+test=workload",
     "+test=bist_busy",
     "+test=bist_fault +sram_fault_mem=13 +sram_fault_addr=201 +sram_fault_bit=45",
+    "+test=bist_fault +sram_couple_mem=19 +sram_couple_aggressor=100 +sram_couple_victim=37 +sram_couple_bit=7",
     "+test=bist_full +ready=toggle +seed=4",
     "+test=sort +ready=toggle +seed=5",
     "+test=geometry +ready=toggle +seed=6",

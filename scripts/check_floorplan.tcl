@@ -52,27 +52,30 @@ if {abs($aspect - $target_aspect) > $target_aspect * $aspect_tolerance} {
 }
 
 # utilization at floorplan
-# Taps, endcaps and the resizer's port and repair buffers came after the outline
-# was sized, so they are left out.
-set starting_area 0.0
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  set placed_area [expr {$placed_area + $area}]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    continue
+# The outline was sized before taps and repair buffers existed, so that figure
+# comes from the floorplan database.
+proc cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  if {[regexp {^(input|output|place|split|wire|rebuffer|max_cap|max_length|load_slew|clone)\d+$} [$inst getName]]} {
-    continue
-  }
-  set starting_area [expr {$starting_area + $area}]
+  return $area
 }
-set core_area [expr {$core_width * $core_height}]
-set utilization [expr {$starting_area / $core_area}]
+
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(CHECK_FLOORPLAN_DB)
+set floorplan_block [[$floorplan getChip] getBlock]
+set floorplan_core [$floorplan_block getCoreArea]
+set utilization [expr {[cell_area $floorplan_block] / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "utilization at floorplan %.3f, target %.2f +- %.2f" $utilization $target_utilization $utilization_tolerance]
 }
+if {[$floorplan_core dx] != [$core dx] || [$floorplan_core dy] != [$core dy]} {
+  fail "the core changed after the floorplan"
+}
+set core_area [expr {$core_width * $core_height}]
+set placed_area [cell_area $block]
 
 # macros
 set macros {}

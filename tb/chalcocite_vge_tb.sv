@@ -59,6 +59,11 @@ module chalcocite_vge_tb;
   int fault_macro = 0;
   int fault_address = 0;
   int fault_bit = 0;
+  bit couple_injected = 1'b0;
+  int couple_macro = 0;
+  int couple_aggressor = 0;
+  int couple_victim = 0;
+  int couple_bit = 0;
 
   // packet script
   byte unsigned script_op[$];
@@ -269,6 +274,15 @@ module chalcocite_vge_tb;
       wanted[5:1] = fault_macro[4:0];
       wanted[13:6] = fault_address[7:0];
       wanted[16:14] = 3'd1;
+    end
+    // march c- first reads a coupled victim below its aggressor in the
+    // descending r0 of element 3, and one above it in element 1
+    if (couple_injected && (couple_macro < 16 || (couple_aggressor < 128 && couple_victim < 128))) begin
+      wanted[156] = 1'b1;
+      wanted[0] = 1'b1;
+      wanted[5:1] = couple_macro[4:0];
+      wanted[13:6] = couple_victim[7:0];
+      wanted[16:14] = couple_victim < couple_aggressor ? 3'd3 : 3'd1;
     end
     if (!bist_pending)
       fail($sformatf("STATUS beat with no BIST packet taken: %h", beat));
@@ -580,6 +594,12 @@ module chalcocite_vge_tb;
         && $value$plusargs("sram_fault_addr=%d", fault_address)
         && $value$plusargs("sram_fault_bit=%d", fault_bit))
       fault_injected = 1'b1;
+    if ($value$plusargs("sram_couple_mem=%d", couple_macro)
+        && $value$plusargs("sram_couple_aggressor=%d", couple_aggressor)
+        && $value$plusargs("sram_couple_victim=%d", couple_victim)
+        && $value$plusargs("sram_couple_bit=%d", couple_bit)
+        && couple_aggressor != couple_victim)
+      couple_injected = 1'b1;
     if (ready_mode != "high" && ready_mode != "toggle" && ready_mode != "stall")
       fail($sformatf("unknown ready pattern %s", ready_mode));
     gap_state = 32'h9e3779b9 ^ seed;

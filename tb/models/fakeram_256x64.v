@@ -10,6 +10,9 @@ module fakeram_256x64 (
     reg [63:0] mem [0:255];
     reg [63:0] fault_mask;
     reg [7:0] fault_addr;
+    reg [63:0] couple_mask;
+    reg [7:0] couple_aggressor;
+    reg [7:0] couple_victim;
     integer index;
 
     // fault injection by plusargs, matched on the wrapper instance name
@@ -20,17 +23,35 @@ module fakeram_256x64 (
         integer position;
         string name;
         string tag;
+        reg [7:0] victim;
         fault_mask = 64'd0;
         fault_addr = 8'd0;
+        couple_mask = 64'd0;
+        couple_aggressor = 8'd0;
+        couple_victim = 8'd0;
+        $sformat(name, "%m");
         if ($value$plusargs("sram_fault_mem=%d", mem_index)
             && $value$plusargs("sram_fault_addr=%d", address)
             && $value$plusargs("sram_fault_bit=%d", bit_index)) begin
-            $sformat(name, "%m");
             tag = $sformatf("u_mem_%02d", mem_index);
             for (position = 0; position + tag.len() <= name.len(); position = position + 1) begin
                 if (name.substr(position, position + tag.len() - 1) == tag) begin
                     fault_mask = 64'd1 << bit_index;
                     fault_addr = address;
+                end
+            end
+        end
+        if ($value$plusargs("sram_couple_mem=%d", mem_index)
+            && $value$plusargs("sram_couple_aggressor=%d", address)
+            && $value$plusargs("sram_couple_victim=%d", victim)
+            && $value$plusargs("sram_couple_bit=%d", bit_index)
+            && address != victim) begin
+            tag = $sformatf("u_mem_%02d", mem_index);
+            for (position = 0; position + tag.len() <= name.len(); position = position + 1) begin
+                if (name.substr(position, position + tag.len() - 1) == tag) begin
+                    couple_mask = 64'd1 << bit_index;
+                    couple_aggressor = address;
+                    couple_victim = victim;
                 end
             end
         end
@@ -43,8 +64,12 @@ module fakeram_256x64 (
                 mem[index] <= 64'bx;
             rd_out <= 64'bx;
         end else if (ce_in) begin
-            if (we_in)
+            if (we_in) begin
                 mem[addr_in] <= wd_in;
+                // a write that raises the bit at the aggressor also sets it at the victim
+                if (addr_in == couple_aggressor && |(wd_in & ~mem[addr_in] & couple_mask))
+                    mem[couple_victim] <= mem[couple_victim] | couple_mask;
+            end
             rd_out <= (addr_in == fault_addr) ? mem[addr_in] ^ fault_mask : mem[addr_in];
         end else begin
             rd_out <= 64'bx;

@@ -13,6 +13,9 @@ module fakeregfile_128x64 (
     reg [63:0] mem [0:127];
     reg [63:0] fault_mask;
     reg [6:0] fault_addr;
+    reg [63:0] couple_mask;
+    reg [6:0] couple_aggressor;
+    reg [6:0] couple_victim;
     integer index;
 
     // fault injection by plusargs, matched on the wrapper instance name
@@ -23,18 +26,36 @@ module fakeregfile_128x64 (
         integer position;
         string name;
         string tag;
+        reg [7:0] victim;
         fault_mask = 64'd0;
         fault_addr = 7'd0;
+        couple_mask = 64'd0;
+        couple_aggressor = 7'd0;
+        couple_victim = 7'd0;
+        $sformat(name, "%m");
         if ($value$plusargs("sram_fault_mem=%d", mem_index)
             && $value$plusargs("sram_fault_addr=%d", address)
             && $value$plusargs("sram_fault_bit=%d", bit_index)
             && !address[7]) begin
-            $sformat(name, "%m");
             tag = $sformatf("u_mem_%02d", mem_index);
             for (position = 0; position + tag.len() <= name.len(); position = position + 1) begin
                 if (name.substr(position, position + tag.len() - 1) == tag) begin
                     fault_mask = 64'd1 << bit_index;
                     fault_addr = address[6:0];
+                end
+            end
+        end
+        if ($value$plusargs("sram_couple_mem=%d", mem_index)
+            && $value$plusargs("sram_couple_aggressor=%d", address)
+            && $value$plusargs("sram_couple_victim=%d", victim)
+            && $value$plusargs("sram_couple_bit=%d", bit_index)
+            && !address[7] && !victim[7] && address != victim) begin
+            tag = $sformatf("u_mem_%02d", mem_index);
+            for (position = 0; position + tag.len() <= name.len(); position = position + 1) begin
+                if (name.substr(position, position + tag.len() - 1) == tag) begin
+                    couple_mask = 64'd1 << bit_index;
+                    couple_aggressor = address[6:0];
+                    couple_victim = victim[6:0];
                 end
             end
         end
@@ -47,6 +68,9 @@ module fakeregfile_128x64 (
                 mem[index] <= 64'bx;
         end else if (wen_in) begin
             mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            // a write that raises the bit at the aggressor also sets it at the victim
+            if (waddr_in == couple_aggressor && |(wdata_in & wmask_in & ~mem[waddr_in] & couple_mask))
+                mem[couple_victim] <= mem[couple_victim] | couple_mask;
         end
     end
 
