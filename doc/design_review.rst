@@ -24,21 +24,21 @@ in the specification.
      - serious
      - Runs 0 to 31 fill the first half and 32 to 63 the second. Ties go to
        the earlier run, and to the first half in the final merge.
-     - ``one_tile_runs`` (48 and more records of one tile)
+     - ``sort`` (48 and more records of one tile across runs). Order inside a tile does not show at the port, so stability also rests on the sorter's tie rule and its unit test
    * - R2
      - In a full strip, pass 5 wrote a run of 512 into one 256-word bank and
        wrapped over record 0 at record 256.
      - serious
      - Pass 5 stripes its run over the half's two banks, and the final merge
        reads each half from both.
-     - ``full_strip``, ``overflow``, sustained workload
+     - ``sort`` (1,024 and 1,025 records), ``workload``
    * - R3
      - At width 512, x clamped to 2048 gave tile column 512, which wrapped to
        column 0 in 9 bits. At width 100 a TILE beat left for column 100.
      - serious
      - Pieces at x of 4W or more are dropped, and the width field has 10
        bits.
-     - ``right_edge`` at widths 512 and 100
+     - ``geometry`` (widths 512, 400, 200 and 100)
    * - R4
      - For the triangle (6,1), (8,2), (6,3), no record counted the vertex on
        the edge between tiles 1 and 2 under a half-open x rule, so row 2's
@@ -47,28 +47,28 @@ in the specification.
      - A record counts line r when r lies in its half-open y range, wherever
        in the tile the crossing falls. The left-edge term is defined
        separately (S2).
-     - ``edges_corners``, model area self-check
+     - ``geometry`` (vertices on tile edges and corners), model area self-check
    * - R5
      - A CONFIG after strip 40 was applied at once, while strips 38 to 40
        were still in coverage, sorting and binning.
      - serious
      - CONFIG passes the FIFO in order and is latched at the next
        STRIP_BEGIN into the set descriptor.
-     - ``config_in_flight``
+     - ``strips`` (configuration changes with three strips in flight, CONFIG inside an open strip)
    * - R6
      - An empty strip left coverage waiting for a record that never came, so
        the set pool ran dry and the segment port stalled.
      - serious
      - Each set descriptor holds a record count, a count of 0 frees the set
        at once, and every strip ends with exactly one last beat.
-     - ``empty_strips``
+     - ``strips`` (empty strips and strips that all miss)
    * - R7
      - A BIST packet inside an open strip blocked its own STRIP_END, and
        behind three strips it finished about 11,000 cycles after its packet.
      - serious
      - BIST preempts: open and in-flight strips are aborted and counted in
        the STATUS beat.
-     - ``bist_busy`` (figure ``mbist_cycles``), ``bist_open``, ``bist_fault``
+     - ``bist_busy`` (figure ``mbist_cycles``, BIST inside an open strip), ``bist_fault``
    * - R8
      - A reset with ``strip_ready`` low left ``strip_valid`` high because its
        gated register got no edge, and ``seg_ready`` could accept a packet in
@@ -76,8 +76,7 @@ in the specification.
      - serious
      - Clock gates are forced on during reset. The synchronizer output clears
        the handshake flops and one more flop resets the logic.
-     - ``reset_stalled``, ``reset_traffic``, ``reset_first_cycle``,
-       gate-level runs from random starts
+     - ``reset_strip``, ``reset_seg`` (first packet offered in the first cycle after reset), gate-level runs (not yet run)
    * - R9
      - With an RVT tree, two clock gates in series, or macro lead made by
        delaying collar flops, the farthest sinks reached 380 to 410 ps.
@@ -125,7 +124,7 @@ in the specification.
        rewrites fail in simulation.
      - minor
      - The project has its own models of both macros with fault injection.
-     - ``bist_fault`` and every sort
+     - ``bist_fault`` (inverted bit and coupling fault), every run
    * - R17
      - ``rst_n`` had no timing bound.
      - minor
@@ -136,7 +135,7 @@ in the specification.
      - A SPAN with one alpha value is wrong where rows differ.
      - minor
      - SPAN carries all 16 alpha bytes.
-     - ``spans_rows``
+     - ``geometry`` (horizontal edges inside a pixel row), ``random``
    * - R19
      - Read data reaches coverage over up to 230 um, not 150 um.
      - minor
@@ -149,7 +148,7 @@ in the specification.
      - serious
      - ``strip_ready`` drives the output register's load enable directly.
        Only ``strip_valid`` and ``strip_data`` come from flops.
-     - every case under toggling ``strip_ready``
+     - every run with ``+ready=toggle`` or ``+ready=stall``
    * - S2
      - A rectangle with y from 1.5 to 3: in tile 1, row 1 gets its coverage of
        0.5 only from the top edge's left-edge term, which a half-open y rule
@@ -158,7 +157,7 @@ in the specification.
      - Horizontal records are kept. An endpoint on the tile's left edge inside
        a row adds (r + 1 - y) where the record ends and subtracts it where it
        starts, whatever the record's y range.
-     - ``edges_corners``, ``spans_rows``
+     - ``geometry`` (the rectangle of this case, alpha 128 in row 1)
    * - S3
      - CONFIG then BIST: BIST emptied the segment FIFO, so the CONFIG never
        reached the binner and the next strip used the old width and rule.
@@ -172,7 +171,7 @@ in the specification.
      - serious
      - The open strip ends as at STRIP_END with ``error`` on its last beat,
        and the new strip opens.
-     - ``begin_in_strip``
+     - ``strips`` (strip begin inside an open strip, repeated)
    * - S5
      - One STATUS beat could not name up to 64 or more aborted strips by row.
      - serious

@@ -180,12 +180,12 @@ binned in these steps.
 2. Rejection: the segment is dropped if max(y0, y1) <= 0 or
    min(y0, y1) >= 1024.
 3. Clipping: an endpoint above line 0 is replaced by
-   (``cross_x``(P0, P1, 0), 0), and one below line 1024 by
-   (``cross_x``(P0, P1, 1024), 1024). Both use the original endpoints, and
+   (cross_x(P0, P1, 0), 0), and one below line 1024 by
+   (cross_x(P0, P1, 1024), 1024). Both use the original endpoints, and
    the start stays the start.
 4. Splitting: the clipped segment is cut at every x = 1024k (k = 0 to W) that
    lies strictly between its two x values, at the point
-   (1024k, ``cross_y``(P0', P1', 1024k)) of the clipped endpoints.
+   (1024k, cross_y(P0', P1', 1024k)) of the clipped endpoints.
 5. Each piece keeps the direction of the segment. A piece whose smaller x is
    at or above 1024W is dropped, a vertical piece on x = 1024W too. A piece at or left of x = 0 is moved onto x = 0 (its y
    values are kept) and belongs to tile 0. Any other piece belongs to tile
@@ -215,7 +215,7 @@ For a record with start S = (xs, ys), end E = (xe, ye) and s = -1 if
 * ``cross_r`` = s if ys <= 256r < ye, -s if ye <= 256r < ys, else 0.
 * Row piece: the part of the record with 256r <= y <= 256(r+1). Where the
   record crosses line 256j strictly between ys and ye, the crossing point is
-  (``cross_x``(S, E, 256j), 256j). The row piece runs from A_r to B_r in the
+  (cross_x(S, E, 256j), 256j). The row piece runs from A_r to B_r in the
   record's direction, where each end is a record endpoint or such a crossing
   point. A record with no y strictly inside the row, or a horizontal one, has
   an empty row piece with dy = 0.
@@ -228,7 +228,7 @@ For a record with start S = (xs, ys), end E = (xe, ye) and s = -1 if
 
   - u >= max(xa, xb): G_r(u) = (2u - xa - xb) dy;
   - u <= min(xa, xb): G_r(u) = 0;
-  - otherwise Yu = ``cross_y``(S, E, u) of the whole record, clamped to
+  - otherwise Yu = cross_y(S, E, u) of the whole record, clamped to
     [min(ya, yb), max(ya, yb)], and (xl, yl) is the row piece's end with the
     smaller x. G_r(u) = (u - xl)(Yu - yl) if that end is A_r, else
     (u - xl)(yl - Yu).

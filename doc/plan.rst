@@ -251,16 +251,13 @@ clock branch, with ``scan_en`` on the test enable and the enable forced on while
 port reset, which clears ``seg_ready`` and ``strip_valid``, and one more flop
 gives ``rst``. In ``test_mode`` the synchronizer is bypassed.
 
-==============  ========  ===========================  ==================================
-mode            clk       held by case analysis        what is timed
-==============  ========  ===========================  ==================================
-``func``        1.0 GHz   ``scan_en`` 0, ``test_mode``  functional and BIST paths, port
-                          0                            budgets
-``scan_shift``  100 MHz   ``scan_en`` 1, ``test_mode``  shift paths through 8 chains
-                          1
-``mbist``       1.0 GHz   ``scan_en`` 0, ``test_mode``  as ``func``
-                          0
-==============  ========  ===========================  ==================================
+============== ======== ================================ ======================================
+mode           clk      held by case analysis            what is timed
+============== ======== ================================ ======================================
+``func``       1.0 GHz  ``scan_en`` 0, ``test_mode`` 0   functional and BIST paths, port budgets
+``scan_shift`` 100 MHz  ``scan_en`` 1, ``test_mode`` 1   shift paths through 8 chains
+``mbist``      1.0 GHz  ``scan_en`` 0, ``test_mode`` 0   as ``func``
+============== ======== ================================ ======================================
 
 Budgets
 -------
