@@ -31,7 +31,7 @@ KEY = mkdir -p $(dir $@) && { sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'
 
 # run_stage,NAME,SCRIPT: one openroad session with its log and its time
 run_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && start=$$(date +%s) && \
-	{ $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log $(2) > /dev/null || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; } && \
+	{ $(OPENROAD) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; } && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/logs/$(1).time
 
 .PHONY: synth scan floorplan power place timing image check-floorplan check-constraints early flow FORCE
@@ -154,3 +154,6 @@ $(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/keys/image
 	$(call run_stage,image,scripts/layout_image.tcl)
 
 FORCE:
+
+include flow/backend.mk
+include project.mk

@@ -43,23 +43,129 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
-# clock tree
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# clock gates
+# Every gate of the RTL is an ICGx1, which drives its branch slowly. The x5 has
+# the same clock pin load, so each is swapped for it before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx*_ASAP7_75t_L [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
 
-# macro taps
-# Each macro clock pin joins the net that feeds its own collar's clock gate, so
-# it runs ahead of the collar flops by the gate and the gated leaf buffers. A
-# macro whose lead falls short of the 50 ps input hold moves up one more level.
-proc leaf_pins {net} {
+# clock port buffer
+# The port's BUFx2 driver would otherwise charge the wire to the tree's root,
+# about 90 ps. A buffer on the pin leaves it a few femtofarads.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set pin_y [expr {[$pin_box yMax] / double([$block getDbUnitsPerMicron]) + 2.0}]
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -location [list $pin_x $pin_y] \
+  -buffer_name clkbuf_port -net_name clk_port
+set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+
+# clock tree
+# BUFx8 is left out, since its leaves were 30 ps slower than BUFx12 ones. The
+# leaf clusters of 30 registers keep the register tree to four levels.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -dont_use_dummy_load
+
+# tree clean-up
+# The tree builder balances the gated branches against the register tree with
+# chains of delay buffers, which on the latest branches only add delay (115 ps
+# on the worst one). They all come out, and the gate taps below balance the
+# branches instead. A tree buffer whose output slew exceeds 40 ps at SS is then
+# upsized, since its slew slows every gate and buffer that it drives.
+set_propagated_clock [all_clocks]
+set dbu [$block getDbUnitsPerMicron]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    bypass_buffer $inst
+  }
+}
+estimate_parasitics -placement
+
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+      && [get_property [get_pins [$inst getName]/Y] slew_max_rise] > 40.0} {
+    $inst swapMaster $strong_buffer
+  }
+}
+estimate_parasitics -placement
+
+# ungated tree nets
+# Every net of the tree that no clock gate drives can take a gate or a macro
+# clock pin, each with the arrival at its driver and the driver's place.
+proc ungated_taps {root} {
+  set output [$root findITerm Y]
+  set nets [list [$output getNet]]
+  set taps [list [list [$output getNet] [get_pins [$output getName]] {*}[$root getLocation]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        lappend taps [list [$output getNet] [get_pins [$output getName]] {*}[$inst getLocation]]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+proc nearest_tap {taps x y target reach} {
+  set best ""
+  set best_error 1e9
+  set closest ""
+  set closest_distance 1e12
+  foreach tap $taps {
+    lassign $tap net pin tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $closest_distance} {
+      set closest $net
+      set closest_distance $distance
+    }
+    if {$distance <= $reach} {
+      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+  }
+  return [expr {$best ne "" ? $best : $closest}]
+}
+
+proc branch_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[$iterm getIoType] ne "INPUT"} {
       continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pins {*}[leaf_pins [[$inst findITerm Y] getNet]]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[branch_sinks [[$inst findITerm Y] getNet]]
     } else {
       lappend pins [get_pins [$iterm getName]]
     }
@@ -67,35 +173,98 @@ proc leaf_pins {net} {
   return $pins
 }
 
-proc collar_gate {iterm} {
-  regsub {\.u_macro$} [[$iterm getInst] getName] {} wrapper
-  return [[ord::get_db_block] findInst $wrapper.u_clock_gate.u_icg]
-}
-
-proc collar_lead {iterm} {
-  set arrivals [lmap pin [leaf_pins [[[collar_gate $iterm] findITerm GCLK] getNet]] {
-    get_property $pin arrival_max_rise
-  }]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  return [expr {$mean - [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
-}
-
-foreach iterm $macro_pins {
-  $iterm connect [[[collar_gate $iterm] findITerm CLK] getNet]
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set lead_target 50.0
-foreach iterm $macro_pins {
-  set lead [collar_lead $iterm]
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  if {$lead < $lead_target && [string match BUF* [[$driver getMaster] getName]]} {
-    $iterm disconnect
-    $iterm connect [[$driver findITerm A] getNet]
-    utl::report [format "%s: lead %.0f ps, moved above %s" [$iterm getName] $lead [$driver getName]]
+# gate taps
+# Each clock gate moves to the ungated net near it from which its registers'
+# mean arrival comes closest to 320 ps, which leaves 30 ps under the 350 ps
+# limit for the spread within a branch. Two passes settle the loads that the
+# moves add.
+set gate_target 320.0
+set gate_reach [expr {60 * $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
+for {set pass 0} {$pass < 2} {incr pass} {
+  set taps [ungated_taps $port_buffer]
+  set moves {}
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set arrivals [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] {get_property $pin arrival_max_rise}]
+    set branch [expr {[mean $arrivals] - [get_property [get_pins [$clock_pin getName]] arrival_max_rise]}]
+    lassign [$gate getLocation] x y
+    set net [nearest_tap $taps $x $y [expr {$gate_target - $branch}] $gate_reach]
+    if {$net ne "" && $net ne [$clock_pin getNet]} {
+      lappend moves $clock_pin $net
+    }
+  }
+  foreach {clock_pin net} $moves {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# macro taps
+# Each macro clock pin must run 50 to 80 ps ahead of its own collar flops,
+# which covers the macro's 50 ps input hold. A macro clock pin loads 25 fF, so
+# each macro gets a buffer of its own beside its pins, fed from the ungated net
+# near it that gives a lead closest to 65 ps. The pins never join a gated net,
+# since the macro clock runs free. A second pass corrects each tap by the lead
+# that the first one gave.
+proc collar_arrivals {macro} {
+  regsub {u_macro$} [$macro getName] {} wrapper
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $wrapper [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+set macro_clock_pins {}
+foreach iterm $macro_pins {
+  dict lappend macro_clock_pins [$iterm getInst] $iterm
+}
+set lead_target 65.0
+set macro_buffer_delay 30.0
+set macro_reach [expr {60 * $dbu}]
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_buffers {}
+set taps [ungated_taps $port_buffer]
+dict for {macro iterms} $macro_clock_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set target [expr {[mean [collar_arrivals $macro]] - $lead_target - $macro_buffer_delay}]
+  set net [nearest_tap $taps $x $y $target $macro_reach]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_[dict size $macro_buffers]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$buffer getName]_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  dict set macro_buffers $macro $buffer
+}
+estimate_parasitics -placement
+
+dict for {macro iterms} $macro_clock_pins {
+  set lead [expr {[mean [collar_arrivals $macro]] - [get_property [get_pins [[lindex $iterms 0] getName]] arrival_max_rise]}]
+  set buffer [dict get $macro_buffers $macro]
+  set input [$buffer findITerm A]
+  set tap_arrival [get_property [get_pins [[[$input getNet] getFirstOutput] getName]] arrival_max_rise]
+  lassign [$buffer getLocation] x y
+  set net [nearest_tap $taps $x $y [expr {$tap_arrival + $lead - $lead_target}] $macro_reach]
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+estimate_parasitics -placement
 
 # constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists
@@ -114,19 +283,24 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # reports
 set report [open $::env(FLOW_BUILD)/reports/5_1_cts.rpt w]
 set flop_arrivals {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-  lappend flop_arrivals [get_property $pin arrival_max_rise]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flop_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
 }
 puts $report [format "flops: %d clock pins, insertion %.1f to %.1f ps" [llength $flop_arrivals] \
   [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
 foreach iterm $macro_pins {
-  puts $report [format "%-42s insertion %5.1f ps, lead %4.1f ps" [$iterm getName] \
-    [get_property [get_pins [$iterm getName]] arrival_max_rise] [collar_lead $iterm]]
+  set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  set collar [collar_arrivals [$iterm getInst]]
+  puts $report [format "%-42s insertion %5.1f ps, lead %4.1f to %4.1f ps" [$iterm getName] $arrival \
+    [expr {[tcl::mathfunc::min {*}$collar] - $arrival}] [expr {[tcl::mathfunc::max {*}$collar] - $arrival}]]
 }
 foreach corner {ss ff} {
   puts $report [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \

@@ -6,9 +6,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
-# The timing-driven passes try repairs on a half-spread placement. None is kept,
-# so repair_design buffers once on the final placement.
-global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains
 # The chains are cut from the placed flops in eight bands of equal count, west to

@@ -19,15 +19,17 @@ and sorter buffers, the record store's per-bank muxes and the 21 collars.
 
 ``COVER_ROWS`` sets the size of coverage, and the plan sets it at the first
 synthesis to come nearest 50,000 cells. At 2 the block is about 14,000 cells
-smaller, and coverage takes two cycles a record, 2,077 cycles for a full strip,
-well inside the sorter's 3,636. ``COVER_ROWS`` is therefore 2. The bench passed
+smaller (83,974 cells in the synthesis of commit ee84229), and coverage
+takes two cycles a record, 2,077 cycles for a full strip, well inside the sorter's 3,636. ``COVER_ROWS`` is therefore 2. The bench passed
 all 14 items at 2 (``bench_strip_cycles`` = 3635, ``bench_mbist_cycles`` =
 2573).
 
 ======================= ============== ==============
 figure                  COVER_ROWS = 4 COVER_ROWS = 2
 ======================= ============== ==============
-cells, whole block      97,644         (next synthesis)
+cells, whole block      97,644         83,974
+cell area incl. macros  26,400 um2     24,515 um2
+flops                   21,050         19,202
 coverage, trial mapping 36,400         22,100
 strip cycles (bench)    3,636          3,635
 ======================= ============== ==============

@@ -15,10 +15,3 @@ foreach bterm [$block getBTerms] {
 }
 close $table
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [[$inst getMaster] getName] 1
-}
-set list [open $::env(SCAN_WORK)/masters.txt w]
-puts $list [join [lsort [dict keys $masters]] \n]
-close $list

@@ -49,6 +49,8 @@ module scan_shift_tb;
         int longest;
         int cycles;
         int failures;
+        int measured;
+        int parity;
         string name;
 
         // traced chains
@@ -90,8 +92,8 @@ module scan_shift_tb;
         // delay and polarity per chain
         failures = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int measured = -1;
-            int parity = -1;
+            measured = -1;
+            parity = -1;
             for (int delay = 1; delay + WINDOW <= cycles && measured < 0; delay++)
                 for (int polarity = 0; polarity < 2 && measured < 0; polarity++)
                     if (arrives(chain, delay, 1'(polarity))) begin

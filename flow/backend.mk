@@ -1,0 +1,41 @@
+FINAL_BUILD := $(FLOW_BUILD)/final
+
+.PHONY: cts route eco final
+
+cts: $(FLOW_BUILD)/5_1_cts.odb
+route: $(FLOW_BUILD)/5_3_route.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
+final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
+
+# clock tree and repair at both corners
+$(FLOW_BUILD)/keys/cts: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS))
+
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/keys/cts
+	$(call run_stage,cts,flow/cts.tcl)
+
+# global and detailed route, fill
+$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_1_cts.odb flow/route.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
+
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
+	$(call run_stage,route,flow/route.tcl)
+
+# A round on the routed database. ECO_SPEF names a sign-off run's parasitics
+# folder, and without it the round extracts its own.
+ECO_SPEF ?=
+export ECO_SPEF
+
+$(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/settings.tcl constraints/flow.sdc \
+		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(THREADS) $(ECO_SPEF))
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/keys/eco
+	$(call run_stage,eco,flow/eco.tcl)
+
+# final database, DEF and GDS
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl flow/settings.tcl FORCE
+	$(call KEY)
+
+$(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final
+	$(call run_stage,final,flow/final.tcl)

@@ -1,0 +1,134 @@
+source [file dirname [info script]]/settings.tcl
+
+read_db $::env(FLOW_BUILD)/5_3_route.odb
+set block [ord::get_db_block]
+
+# slow and fast corners
+define_corners ss ff
+source $platform_dir/liberty_suppressions.tcl
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner process} {ss SS ff FF} {
+  foreach flavour {LVT RVT SLVT} {
+    dict for {group date} $library_dates {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${date}.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics
+# Sign-off's own extraction is used when a run has left one (ECO_SPEF names its
+# parasitics folder), so that the round repairs what sign-off saw.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  foreach corner {ss ff} process {SS FF} {
+    read_spef -corner $corner [glob $::env(ECO_SPEF)/*${process}*.spef]
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(FLOW_BUILD)/5_4_eco_before.spef
+  read_spef $::env(FLOW_BUILD)/5_4_eco_before.spef
+}
+
+set report [open $::env(FLOW_BUILD)/reports/5_4_eco.rpt w]
+set violations 0
+foreach corner {ss ff} {
+  set setup [sta::worst_slack -corner $corner -max]
+  set hold [sta::worst_slack -corner $corner -min]
+  puts $report [format "before, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
+    $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
+  if {$setup < 0 || $hold < 0} {
+    set violations 1
+  }
+}
+if {!$violations} {
+  puts $report "no violation, database unchanged"
+  close $report
+  write_db $::env(FLOW_BUILD)/5_4_eco.odb
+  exit
+}
+
+# placement before the round
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+# Fill is taken out so that new and resized cells find room, and put back
+# once they are placed.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# Only new and resized cells may move, so every other cell is locked while
+# they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell loses its wires, so the router
+# takes it afresh from the incremental global route.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_4_congestion.rpt
+puts $report "[dict size $changed] nets rerouted"
+
+detailed_route -output_drc $::env(FLOW_BUILD)/reports/5_4_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_end_iter 64 -verbose 1
+filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+global_connect
+check_placement
+
+write_db $::env(FLOW_BUILD)/5_4_eco.odb
+write_def $::env(FLOW_BUILD)/5_4_eco.def
+
+# timing after the round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/5_4_eco.spef
+read_spef $::env(FLOW_BUILD)/5_4_eco.spef
+foreach corner {ss ff} {
+  puts $report [format "after, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $report
