@@ -75,8 +75,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L
 # The tree builder balances the gated branches against the register tree with
 # chains of delay buffers, which on the latest branches only add delay (115 ps
 # on the worst one). They all come out, and the gate taps below balance the
-# branches instead. A tree buffer whose output slew exceeds 40 ps at SS is then
-# upsized, since its slew slows every gate and buffer that it drives.
+# branches instead. A tree buffer whose output slew exceeds 40 ps at SS is
+# upsized, since its slew slows every gate and buffer that it drives, and again
+# after each round of taps.
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -104,14 +105,17 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
-      && [get_property [get_pins [$inst getName]/Y] slew_max_rise] > 40.0} {
-    $inst swapMaster $strong_buffer
+proc upsize_slow_buffers {} {
+  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+        && [get_property [get_pins [$inst getName]/Y] slew_max_rise] > 40.0} {
+      $inst swapMaster $strong
+    }
   }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+upsize_slow_buffers
 
 # ungated tree nets
 # Every net of the tree that no clock gate drives can take a gate or a macro
@@ -204,6 +208,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     $clock_pin connect $net
   }
   estimate_parasitics -placement
+  upsize_slow_buffers
 }
 
 # macro taps
@@ -265,6 +270,7 @@ dict for {macro iterms} $macro_clock_pins {
   }
 }
 estimate_parasitics -placement
+upsize_slow_buffers
 
 # constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists

@@ -56,9 +56,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # antennas
-# The kit's technology LEF states no antenna rules, so this finds nothing
+# The kit's technology LEF states no antenna rules, so both checks find nothing
 # unless the LEF changes.
-if {[check_antennas]} {
+if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_2_antennas.rpt]} {
   repair_antennas -iterations 5
   check_placement -verbose
 }
@@ -81,17 +81,25 @@ gui::show {
   save_image -width 1200 $::env(FLOW_BUILD)/reports/5_2_congestion.png
 } false
 
+# fill
+# Decap cells placed after routing can break spacing to its wires, so every
+# row is filled first and the router works around the fill.
+filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+global_connect
+
 # detailed route
-detailed_route -output_drc $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if {[check_antennas]} {
+if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_antennas.rpt]} {
+  remove_fillers
   repair_antennas -iterations 5
-  detailed_route -output_drc $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
 }
 
-# fill
-filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
 global_connect
 check_placement
 

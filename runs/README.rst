@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow on the committed sources of its commit. Setup
+and hold slack are at the SS corner in the ``func`` constraints (5% OCV, 10%
+derate on the macros' typical views, 30 ps setup and 8 ps hold uncertainty),
+with ideal clocks before the clock tree. Figures that rest on the macros'
+typical-only views are estimates.
+
+======== ======== =================== ========= ========= ======== ======== ===== ======================
+run      commit   stage reached       WNS (ps)  TNS (ps)  hold     overflow DRC   size
+======== ======== =================== ========= ========= ======== ======== ===== ======================
+synth-1  75aade7  synthesis           n/a       n/a       n/a      n/a      n/a   97,644 cells, 26,400 um2
+place-1  75aade7  global placement    +53.3     0         +13.7    n/a      n/a   as synth-1
+synth-2  ee84229  synthesis           n/a       n/a       n/a      n/a      n/a   83,974 cells, 24,515 um2
+place-2  ee84229  global placement    -158.6    -557.6    +12.9    n/a      n/a   as synth-2
+place-3  99293c9  global placement    +91.6     0         +12.0    n/a      n/a   as synth-2
+======== ======== =================== ========= ========= ======== ======== ===== ======================
+
+``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
+``synth_cover_rows.rst`` records. ``place-2`` and ``place-3`` are recorded in
+``place_buffer_chain.rst``. No run has reached the clock tree, routing or DRC
+on the current sources yet.
