@@ -335,3 +335,48 @@ Power
 The macros draw 16 x 1.5 + 5 x 1.0 = 29 mW at 1.0 GHz. The static drop limit of
 3% applies to each rail, fed at the crossings of the block's M7 straps with the
 SoC's M8 straps, which are assumed every 24 um.
+
+Floorplan
+---------
+
+The floorplan is computed by ``flow/floorplan.tcl`` from the synthesized
+netlist. The core takes the cell and macro area at 54% utilization and an
+aspect of 1.6, with a 2.16 um margin to the die edge. The synthesized netlist
+of ``COVER_ROWS`` = 2 (about 13,500 um2 of cells and 12,640 um2 of macros) gives
+a core of 278.5 x 173.9 um. The outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+                            north edge (no pins)
+   +------------------------------------------------------------------------+
+   | [S0b0|S0b1]   [S0b2|S0b3]      [S1b0|S1b1]   [S1b2|S1b3]     north row  |
+   |                                                                        |
+  s| [16|17] ingress, binner, run former   sorter, set pool, BIST   [18|19|20]|s
+  e|           segment FIFO     coverage                    strip FIFO writer |t
+  g|                                                                        |r
+   | [S2b0|S2b1]   [S2b2|S2b3]      [S3b0|S3b1]   [S3b2|S3b3]     south row  |
+   +------------------------------------------------------------------------+
+              south edge: clk, rst_n, scan and test pins, centred
+
+The record store fills the north and south edges, eight macros each, flush
+with the core edge, sets 0 and 1 north and 2 and 3 south, so every set is as
+far from the sorter at the centre. A merge engine reads banks 0 and 1, or 2 and
+3, of one set in the same cycle, so those two banks face each other across a
+16 um channel that holds both collars. The fakeram pins lie on the macro's west
+edge with ``clk`` at the top, so the west bank of each pair is mirrored in x,
+and the north macros are mirrored in y to bring ``clk`` to the logic band. Only
+R0, MY, MX and R180 are used, which keeps the M4 pins on their tracks.
+
+The FIFO macros stand in the logic band beside their own port column, the
+segment FIFO on the west and the strip FIFO on the east, in facing pairs like
+the banks. Ports lie on the edge of their interface, in bit order, inside the
+logic band so that no pin lies behind a macro row.
+
+Power
+~~~~~
+
+M1 and M2 rails follow the rows. M5 straps at a 5.4 um pitch cross every macro
+and drop onto its M4 supply pins, M6 straps run across them, and M7 straps at a
+10.8 um pitch are the block's supply pins. M8 and M9 are left to the SoC grid.
+The M6 to M7 vias are placed with a cut pitch of 0.34 um, because the default
+via arrays break the via spacing rule there.
