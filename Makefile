@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_BUILD
 export SYNTH_NETLIST := $(FLOW_BUILD)/synth/1_synth.v
-.PRECIOUS: $(FLOW_BUILD)/keys/%
+.PRECIOUS: $(FLOW_BUILD)/keys/timing_% $(FLOW_BUILD)/keys/check_constraints_%
 
 # The platform sets its own list, so ours goes on make's command line. DFFHQx4 is
 # the only flop with Q and has no scan twin.
@@ -115,10 +115,8 @@ $(FLOW_BUILD)/reports/check_floorplan.ok: $(FLOW_BUILD)/keys/check_floorplan
 	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl)
 	touch $@
 
-# Every mode is read for names that match nothing. In scan_shift, OpenSTA passes
-# no clock through a clock gate whose test enable is held at 1, so the gated
-# registers would all read as unconstrained there. Endpoints are judged in the
-# other modes, where every gate is free.
+# Every mode is read for names that match nothing. Endpoints are judged in every
+# mode but scan_shift, where OpenSTA stops the clock at each gate.
 $(FLOW_BUILD)/keys/check_constraints_%: $(FLOW_BUILD)/4_place.odb scripts/check_constraints.tcl flow/setup.tcl \
 		constraints/%.sdc FORCE
 	$(call KEY)

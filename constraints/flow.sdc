@@ -15,9 +15,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# scan_en and test_mode are left free so that the flow repairs hold on the shift
-# paths as well. The sign-off modes hold them by case analysis.
-
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -43,8 +40,8 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
 set_false_path -hold -from [get_ports rst_n]
 
 # test controls
-# scan_en and test_mode are held at 0 in functional and BIST operation and move
-# only in scan test, which runs at 10 ns. They are bounded by that period here,
-# since their 20,000-load trees can't be built for 1 GHz and need not be. Hold
-# stays timed.
+# scan_en and test_mode stay free here, unlike in the sign-off modes, so that the
+# flow repairs hold on the shift paths too. In operation they are held at 0 and
+# move only in scan test, which runs at 10 ns, so their setup is bounded by that
+# period and not by 1 GHz. Hold stays timed.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 10000

@@ -18,6 +18,7 @@ $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/keys/cts
 $(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_1_cts.odb flow/route.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
 
+$(FLOW_BUILD)/5_3_route.odb: export QT_QPA_PLATFORM = offscreen
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 

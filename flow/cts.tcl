@@ -55,11 +55,13 @@ foreach inst [$block getInsts] {
 
 # clock port buffer
 # The port's BUFx2 driver would otherwise charge the wire to the tree's root,
-# about 90 ps. A buffer on the pin leaves it a few femtofarads.
+# about 90 ps. A buffer on the pin leaves it a few femtofarads. Its master must
+# stay out of the tree builder's list, which skips a net that already holds one
+# of its own buffers.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set pin_y [expr {[$pin_box yMax] / double([$block getDbUnitsPerMicron]) + 2.0}]
-insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -location [list $pin_x $pin_y] \
+insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_L -location [list $pin_x $pin_y] \
   -buffer_name clkbuf_port -net_name clk_port
 set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 

@@ -35,8 +35,7 @@ utl::report "scan twins: $swapped flops"
 dict for {master count} $kept {
   utl::report "not on a chain: $count $master"
 }
-if {[dict exists $kept DFFHQx4_ASAP7_75t_L] || [dict exists $kept DFFHQx4_ASAP7_75t_R]
-    || [dict exists $kept DFFHQx4_ASAP7_75t_SL]} {
+if {[dict size [dict filter $kept key DFFHQx4*]]} {
   utl::error FLW 102 "DFFHQx4 has no scan twin: synthesis did not get the dont-use list"
 }
 

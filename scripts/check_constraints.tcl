@@ -23,6 +23,8 @@ foreach line [split $sdc_messages \n] {
 }
 
 # unconstrained endpoints, unclocked registers, loops
+# With scan_en held at 1, OpenSTA passes no clock edge through the clock gates, so
+# in that mode the gated registers read as unclocked and are not judged here.
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 if {$::env(CHECK_ENDPOINTS)} {
@@ -36,7 +38,6 @@ foreach line [split $setup_messages \n] {
     fail "check_setup: $line"
   }
 }
-
 
 if {$failures} {
   utl::error FLW 401 "[file tail $::env(CHECK_SDC)]: $failures findings"

@@ -127,6 +127,29 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
+# facing pairs
+# A bank with its pins on the east edge (MY, R180) needs a partner east of it
+# with its pins on the west edge, across a channel of at least 14 um.
+foreach inst $macros {
+  if {![string match u_record_store.* [$inst getName]] || [$inst getOrient] ni {MY R180}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set partner "NULL"
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[string match u_record_store.* [$other getName]] && [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
+        && ($partner eq "NULL" || [$other_box xMin] < [[$partner getBBox] xMin])} {
+      set partner $other
+    }
+  }
+  if {$partner eq "NULL" || [$partner getOrient] ni {R0 MX}} {
+    fail "[$inst getName]: no bank faces it across its channel"
+  } elseif {[microns [expr {[[$partner getBBox] xMin] - [$box xMax]}]] < 14.0} {
+    fail "[$inst getName]: channel to [$partner getName] under 14 um"
+  }
+}
+
 # keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 set keep_outs {}
