@@ -35,8 +35,8 @@ own-checks: $(FLOW_BUILD)/4_place.odb
 CI_STEPS := model-check cases-check function four-state flow own-checks
 
 ci:
-	mkdir -p $(CI_LOG)
-	passed=0; failed=0; \
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOG)/$$step.log 2>&1; then \

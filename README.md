@@ -49,8 +49,10 @@ that needs them (the rows of `signoff/pending`). The stitched netlist gives an
 unknown `scan_out` after reset, because each chain ends on a data flop that
 reset does not clear (`four_state_netlist` in `signoff/pending`). The design is
 about 84,000 cells against the plan's estimate of 50,000
-(`runs/synth_cover_rows.rst`). CI takes about an hour, three times its aim of
-20 minutes, because global placement takes 25 to 45 minutes.
+(`runs/synth_cover_rows.rst`). CI takes about 45 minutes on four threads (a dry run of
+commit 99293c9: synthesis 5.5 minutes, global placement 21.5, sign-off's
+function checks about 8, its early check 5), over twice its aim of 20 minutes,
+mainly because of global placement.
 
 ## Tools
 
