@@ -15,9 +15,11 @@ place-1  75aade7  global placement    +53.3     0         +13.7    n/a      n/a 
 synth-2  ee84229  synthesis           n/a       n/a       n/a      n/a      n/a   83,974 cells, 24,515 um2
 place-2  ee84229  global placement    -158.6    -557.6    +12.9    n/a      n/a   as synth-2
 place-3  99293c9  global placement    +91.6     0         +12.0    n/a      n/a   as synth-2
+cts-1    0793d17  clock tree (trial)  +2.5      0         -46.7    n/a      n/a   on place-2
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
 ``synth_cover_rows.rst`` records. ``place-2`` and ``place-3`` are recorded in
-``place_buffer_chain.rst``. No run has reached the clock tree, routing or DRC
-on the current sources yet.
+``place_buffer_chain.rst``, and ``cts-1`` in ``cts_trial.rst`` (hold there is
+the worse of SS and FF, before hold repair). No run has reached routing or DRC
+yet.

@@ -32,7 +32,7 @@ come from commit 99293c9 and the runs named in the table.
 | floorplan | 54% at 1.6:1 | 54.0%, 278.5 x 173.9 um core, aspect 1.602 | `place-3` |
 | scan chains | 8, balanced within 5% | 8 chains of 2,400 to 2,401 flops | `place-3` |
 | SLVT share | at most 35% of cells | 11.0% | `place-3` |
-| insertion delay | at most 350 ps | open, no clock tree yet | |
+| insertion delay | at most 350 ps | 269 to 393 ps at the flops in a first tree trial (missed) | `cts-1` |
 | macro path setup | at least +30 ps | +324 ps in, +693 ps out (ideal clocks, estimate) | `place-3` |
 | static IR drop | at most 3% per rail | open | |
 | SIGNOFF PASS | every level | open | |
