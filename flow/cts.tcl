@@ -141,7 +141,10 @@ proc ungated_taps {root} {
   return $taps
 }
 
-proc nearest_tap {taps x y target reach} {
+# A tap more than 60 um away would load its net with a long wire, so the
+# closest tap stands in only where no tap lies within that reach.
+proc nearest_tap {taps x y target} {
+  set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best ""
   set best_error 1e9
   set closest ""
@@ -185,7 +188,6 @@ proc branch_sinks {net} {
 # limit for the spread within a branch. Two passes settle the loads that the
 # moves add.
 set gate_target 320.0
-set gate_reach [expr {60 * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -200,7 +202,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set arrivals [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] {get_property $pin arrival_max_rise}]
     set branch [expr {[mean $arrivals] - [get_property [get_pins [$clock_pin getName]] arrival_max_rise]}]
     lassign [$gate getLocation] x y
-    set net [nearest_tap $taps $x $y [expr {$gate_target - $branch}] $gate_reach]
+    set net [nearest_tap $taps $x $y [expr {$gate_target - $branch}]]
     if {$net ne "" && $net ne [$clock_pin getNet]} {
       lappend moves $clock_pin $net
     }
@@ -237,14 +239,13 @@ foreach iterm $macro_pins {
 }
 set lead_target 65.0
 set macro_buffer_delay 30.0
-set macro_reach [expr {60 * $dbu}]
 set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_buffers {}
 set taps [ungated_taps $port_buffer]
 dict for {macro iterms} $macro_clock_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set target [expr {[mean [collar_arrivals $macro]] - $lead_target - $macro_buffer_delay}]
-  set net [nearest_tap $taps $x $y $target $macro_reach]
+  set net [nearest_tap $taps $x $y $target]
   set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_[dict size $macro_buffers]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -265,7 +266,7 @@ dict for {macro iterms} $macro_clock_pins {
   set input [$buffer findITerm A]
   set tap_arrival [get_property [get_pins [[[$input getNet] getFirstOutput] getName]] arrival_max_rise]
   lassign [$buffer getLocation] x y
-  set net [nearest_tap $taps $x $y [expr {$tap_arrival + $lead - $lead_target}] $macro_reach]
+  set net [nearest_tap $taps $x $y [expr {$tap_arrival + $lead - $lead_target}]]
   if {$net ne [$input getNet]} {
     $input disconnect
     $input connect $net
@@ -277,10 +278,8 @@ upsize_slow_buffers
 # constraints against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now.
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-set_wire_rc -clock -layer M5
 
 # timing repair at both corners
 # The hold margin covers the difference between the placement estimate and the

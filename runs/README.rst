@@ -13,7 +13,7 @@ run      commit   stage reached       WNS (ps)  TNS (ps)  hold     overflow DRC 
 synth-1  75aade7  synthesis           n/a       n/a       n/a      n/a      n/a   97,644 cells, 26,400 um2
 place-1  75aade7  global placement    +53.3     0         +13.7    n/a      n/a   as synth-1
 synth-2  ee84229  synthesis           n/a       n/a       n/a      n/a      n/a   83,974 cells, 24,515 um2
-place-2  ee84229  global placement    -158.6    -557.6    +12.9    n/a      n/a   as synth-2
+place-2  47bbedd  global placement    -158.6    -557.6    +12.9    n/a      n/a   as synth-2
 place-3  99293c9  global placement    +91.6     0         +12.0    n/a      n/a   as synth-2
 cts-1    0793d17  clock tree (trial)  +2.5      0         -46.7    n/a      n/a   on place-2
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
