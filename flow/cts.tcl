@@ -215,6 +215,52 @@ for {set pass 0} {$pass < 2} {incr pass} {
   upsize_slow_buffers
 }
 
+# register tree offset
+# Without the delay chains the ungated registers come out ahead of the gated
+# branches. Buffers above the root of their tree bring their mean arrival up to
+# the gated mean, one at a time while their latest stays under the gated
+# latest, which narrows the skew that hold repair has to cover.
+proc arrivals_below {net} {
+  set arrivals {}
+  foreach pin [branch_sinks $net] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+set register_root ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_* [$inst getName]]} {
+    set register_root $inst
+  }
+}
+set gated_arrivals {}
+foreach gate $gates {
+  lappend gated_arrivals {*}[arrivals_below [[$gate findITerm GCLK] getNet]]
+}
+set offset_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set step 0} {$register_root ne "" && $step < 4} {incr step} {
+  set ungated_arrivals [arrivals_below [[$register_root findITerm Y] getNet]]
+  set shortfall [expr {[mean $gated_arrivals] - [mean $ungated_arrivals]}]
+  set room [expr {[tcl::mathfunc::max {*}$gated_arrivals] - [tcl::mathfunc::max {*}$ungated_arrivals]}]
+  if {$shortfall < 15.0 || $room < 25.0} {
+    break
+  }
+  set input [$register_root findITerm A]
+  set buffer [odb::dbInst_create $block $offset_master clkbuf_offset_$step]
+  $buffer setLocation {*}[$register_root getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_offset_$step]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+}
+
 # macro taps
 # Each macro clock pin must run 50 to 80 ps ahead of its own collar flops,
 # which covers the macro's 50 ps input hold. A macro clock pin loads 25 fF, so
@@ -283,11 +329,14 @@ read_sdc constraints/flow.sdc
 
 # timing repair at both corners
 # The hold margin covers the difference between the placement estimate and the
-# extracted wires.
+# extracted wires. Hold repair refuses a buffer on a scan input whose driver
+# also starts a near-critical path, although the buffer loads only the scan
+# branch, so it may pass the setup check and setup is repaired once more.
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

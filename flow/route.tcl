@@ -50,7 +50,8 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
