@@ -24,7 +24,7 @@ in the specification.
      - serious
      - Runs 0 to 31 fill the first half and 32 to 63 the second. Ties go to
        the earlier run, and to the first half in the final merge.
-     - ``sort`` (48 and more records of one tile across runs). Order inside a tile does not show at the port, so stability also rests on the sorter's tie rule and its unit test
+     - ``sort`` (48 and more records of one tile across runs). Order inside a tile does not show at the port, because coverage is a sum, so no committed test shows stability itself. It rests on the sorter's tie rule
    * - R2
      - In a full strip, pass 5 wrote a run of 512 into one 256-word bank and
        wrapped over record 0 at record 256.
