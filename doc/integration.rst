@@ -54,8 +54,9 @@ each in the placed design. ``scan_en`` shifts and is also the clock gates' test
 enable, and ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` acts
 directly in scan test. Chains invert, because the scan flops have only an
 inverting output: a chain of odd length delivers the complement of its input.
-Shift runs at 100 MHz. In functional operation ``scan_out`` carries the state
-of the last flop of each chain, which is data and is not defined after reset.
+Shift runs at 100 MHz. Each ``scan_out`` passes an AND gate with ``test_mode``
+beside its pin, so it is 0 whenever ``test_mode`` is 0 and follows the chain's
+last flop in scan test.
 
 Memory BIST is started by a ``BIST`` packet on the segment port and reports in
 a STATUS beat on the strip port (``interface.rst``), so it needs no test pins.

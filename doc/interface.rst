@@ -29,7 +29,7 @@ port            dir   width edge  function
 ``scan_en``     in    1     south scan shift enable, also the clock gates' test enable
 ``test_mode``   in    1     south 1 in scan test only, bypasses the reset synchronizer
 ``scan_in``     in    8     south scan chain inputs
-``scan_out``    out   8     south scan chain outputs
+``scan_out``    out   8     south scan chain outputs, 0 while ``test_mode`` is 0
 =============== ===== ===== ===== =====================================================
 
 Both data ports follow the usual valid/ready rules. A transfer happens in every

@@ -1,8 +1,9 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts route eco final
+.PHONY: cts grt route eco final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
+grt: $(FLOW_BUILD)/5_2_grt.odb
 route: $(FLOW_BUILD)/5_3_route.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
@@ -14,11 +15,18 @@ $(FLOW_BUILD)/keys/cts: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/settings.tcl
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/keys/cts
 	$(call run_stage,cts,flow/cts.tcl)
 
-# global and detailed route, fill
-$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_1_cts.odb flow/route.tcl flow/settings.tcl constraints/flow.sdc FORCE
+# global route with repair on its wires
+$(FLOW_BUILD)/keys/grt: $(FLOW_BUILD)/5_1_cts.odb flow/grt.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
 
-$(FLOW_BUILD)/5_3_route.odb: export QT_QPA_PLATFORM = offscreen
+$(FLOW_BUILD)/5_2_grt.odb: export QT_QPA_PLATFORM = offscreen
+$(FLOW_BUILD)/5_2_grt.odb: $(FLOW_BUILD)/keys/grt
+	$(call run_stage,grt,flow/grt.tcl)
+
+# fill and detailed route
+$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_2_grt.odb flow/route.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
+
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
@@ -40,3 +48,8 @@ $(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl flow/settings
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final
 	$(call run_stage,final,flow/final.tcl)
+
+# IR drop feed points for sign-off, written from the power grid
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/3_power.odb
+	scripts/power_sources.tcl $< signoff/power_sources.toml

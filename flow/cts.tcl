@@ -28,10 +28,35 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
+# scan outputs
+# Each chain ends on a data flop that reset does not clear, so in operation its
+# port would stay unknown after reset. An AND2 with test_mode beside the port
+# holds it at 0 outside scan test, as the RTL has it, and passes the chain in
+# scan test, where test_mode is 1.
+set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  set tail [$bterm getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  $bterm disconnect
+  $bterm connect $gated
+  set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$chain]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $dbu}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated
+}
+
 # macro clock pins
-# The tree builder would put the macros on a tree of their own, clocked well
-# before the registers. Their pins leave the clock net here and join the
-# register tree once it is built.
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers, so their pins leave the clock net until it is built.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -74,14 +99,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L
   -repair_clock_nets -dont_use_dummy_load
 
 # tree clean-up
-# The tree builder balances the gated branches against the register tree with
-# chains of delay buffers, which on the latest branches only add delay (115 ps
-# on the worst one). They all come out, and the gate taps below balance the
-# branches instead. A tree buffer whose output slew exceeds 40 ps at SS is
-# upsized, since its slew slows every gate and buffer that it drives, and again
-# after each round of taps.
+# The tree builder's delay chains, which only lengthened the latest branches
+# (115 ps on the worst one), come out, and the taps below balance the branches
+# instead. A tree buffer with more than 40 ps of output slew at SS is upsized
+# here and after each round of taps, since that slew slows everything it drives.
 set_propagated_clock [all_clocks]
-set dbu [$block getDbUnitsPerMicron]
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -120,8 +142,6 @@ proc upsize_slow_buffers {} {
 upsize_slow_buffers
 
 # ungated tree nets
-# Every net of the tree that no clock gate drives can take a gate or a macro
-# clock pin, each with the arrival at its driver and the driver's place.
 proc ungated_taps {root} {
   set output [$root findITerm Y]
   set nets [list [$output getNet]]
@@ -141,10 +161,8 @@ proc ungated_taps {root} {
   return $taps
 }
 
-# A tap more than 60 um away would load its net with a long wire, so the
-# closest tap stands in only where no tap lies within that reach.
-proc nearest_tap {taps x y target} {
-  set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc nearest_tap {taps x y target reach} {
+  set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best ""
   set best_error 1e9
   set closest ""
@@ -152,16 +170,14 @@ proc nearest_tap {taps x y target} {
   foreach tap $taps {
     lassign $tap net pin tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
     if {$distance < $closest_distance} {
-      set closest $net
+      set closest [list $net $error]
       set closest_distance $distance
     }
-    if {$distance <= $reach} {
-      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
+    if {$distance <= $reach && $error < $best_error} {
+      set best [list $net $error]
+      set best_error $error
     }
   }
   return [expr {$best ne "" ? $best : $closest}]
@@ -183,10 +199,9 @@ proc branch_sinks {net} {
 }
 
 # gate taps
-# Each clock gate moves to the ungated net near it from which its registers'
-# mean arrival comes closest to 320 ps, which leaves 30 ps under the 350 ps
-# limit for the spread within a branch. Two passes settle the loads that the
-# moves add.
+# Each clock gate moves to the ungated net within 60 um that brings its
+# registers' mean arrival closest to 320 ps, which leaves 30 ps of the 350 ps
+# limit for the spread inside a branch.
 set gate_target 320.0
 set gates {}
 foreach inst [$block getInsts] {
@@ -202,7 +217,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set arrivals [lmap pin [branch_sinks [[$gate findITerm GCLK] getNet]] {get_property $pin arrival_max_rise}]
     set branch [expr {[mean $arrivals] - [get_property [get_pins [$clock_pin getName]] arrival_max_rise]}]
     lassign [$gate getLocation] x y
-    set net [nearest_tap $taps $x $y [expr {$gate_target - $branch}]]
+    set net [lindex [nearest_tap $taps $x $y [expr {$gate_target - $branch}] 60] 0]
     if {$net ne "" && $net ne [$clock_pin getNet]} {
       lappend moves $clock_pin $net
     }
@@ -216,10 +231,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 
 # register tree offset
-# Without the delay chains the ungated registers come out ahead of the gated
-# branches. Buffers above the root of their tree bring their mean arrival up to
-# the gated mean, one at a time while their latest stays under the gated
-# latest, which narrows the skew that hold repair has to cover.
+# Without the delay chains the ungated registers come out early. Buffers above
+# their tree's root bring them towards the gated mean, as long as their latest
+# stays under the gated latest, which narrows the skew that hold repair covers.
 proc arrivals_below {net} {
   set arrivals {}
   foreach pin [branch_sinks $net] {
@@ -262,12 +276,10 @@ for {set step 0} {$register_root ne "" && $step < 4} {incr step} {
 }
 
 # macro taps
-# Each macro clock pin must run 50 to 80 ps ahead of its own collar flops,
-# which covers the macro's 50 ps input hold. A macro clock pin loads 25 fF, so
-# each macro gets a buffer of its own beside its pins, fed from the ungated net
-# near it that gives a lead closest to 65 ps. The pins never join a gated net,
-# since the macro clock runs free. A second pass corrects each tap by the lead
-# that the first one gave.
+# Each macro clock must lead its collar flops by 50 to 80 ps, which covers the
+# macro's 50 ps input hold. A macro clock pin loads 25 fF, so each macro gets a
+# buffer of its own, fed from the ungated net that gives a lead nearest 65 ps.
+# The buffer may reach 150 um for it, since it adds one input to that net.
 proc collar_arrivals {macro} {
   regsub {u_macro$} [$macro getName] {} wrapper
   set arrivals {}
@@ -291,7 +303,10 @@ set taps [ungated_taps $port_buffer]
 dict for {macro iterms} $macro_clock_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set target [expr {[mean [collar_arrivals $macro]] - $lead_target - $macro_buffer_delay}]
-  set net [nearest_tap $taps $x $y $target]
+  lassign [nearest_tap $taps $x $y $target 60] net error
+  if {$error > 15.0} {
+    set net [lindex [nearest_tap $taps $x $y $target 150] 0]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_[dict size $macro_buffers]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -306,19 +321,28 @@ dict for {macro iterms} $macro_clock_pins {
 }
 estimate_parasitics -placement
 
-dict for {macro iterms} $macro_clock_pins {
-  set lead [expr {[mean [collar_arrivals $macro]] - [get_property [get_pins [[lindex $iterms 0] getName]] arrival_max_rise]}]
-  set buffer [dict get $macro_buffers $macro]
-  set input [$buffer findITerm A]
-  set tap_arrival [get_property [get_pins [[[$input getNet] getFirstOutput] getName]] arrival_max_rise]
-  lassign [$buffer getLocation] x y
-  set net [nearest_tap $taps $x $y [expr {$tap_arrival + $lead - $lead_target}]]
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
+for {set pass 0} {$pass < 3} {incr pass} {
+  dict for {macro iterms} $macro_clock_pins {
+    set lead [expr {[mean [collar_arrivals $macro]] - [get_property [get_pins [[lindex $iterms 0] getName]] arrival_max_rise]}]
+    if {abs($lead - $lead_target) < 10.0} {
+      continue
+    }
+    set buffer [dict get $macro_buffers $macro]
+    set input [$buffer findITerm A]
+    set tap_arrival [get_property [get_pins [[[$input getNet] getFirstOutput] getName]] arrival_max_rise]
+    lassign [$buffer getLocation] x y
+    set target [expr {$tap_arrival + $lead - $lead_target}]
+    lassign [nearest_tap $taps $x $y $target 60] net error
+    if {$error > 15.0} {
+      set net [lindex [nearest_tap $taps $x $y $target 150] 0]
+    }
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+    }
   }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 upsize_slow_buffers
 
 # constraints against the built tree
@@ -328,14 +352,16 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 # timing repair at both corners
-# The hold margin covers the difference between the placement estimate and the
-# extracted wires. Hold repair refuses a buffer on a scan input whose driver
-# also starts a near-critical path, although the buffer loads only the scan
-# branch, so it may pass the setup check and setup is repaired once more.
+# Hold repair refused buffers on scan inputs whose driver also starts a
+# near-critical path, though such a buffer loads only the scan branch, so it
+# may pass the setup check and setup is repaired after it. One hold repair
+# left 10,000 endpoints short, so it runs again while any remains.
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < 0} {incr round} {
+  repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+}
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

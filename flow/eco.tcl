@@ -69,7 +69,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+repair_timing -setup -repair_tns 100 -verbose
 
 # Only new and resized cells may move, so every other cell is locked while
 # they are legalized.
@@ -111,10 +112,10 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_4_congestion.rpt
 puts $report "[dict size $changed] nets rerouted"
 
+set fill_cells [concat {*}[lmap flavour {L R SL} {list FILLER*_ASAP7_75t_$flavour DECAP*_ASAP7_75t_$flavour}]]
 detailed_route -output_drc $::env(FLOW_BUILD)/reports/5_4_eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter 64 -verbose 1
-filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+filler_placement $fill_cells
 global_connect
 check_placement
 

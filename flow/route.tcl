@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
-read_db $::env(FLOW_BUILD)/5_1_cts.odb
+read_db $::env(FLOW_BUILD)/5_2_grt.odb
 set block [ord::get_db_block]
 
 # slow and fast corners
@@ -34,70 +34,23 @@ proc corner_summary {report} {
   close $file
 }
 
-# global route
-# M8 and M9 belong to the SoC grid, so no signal goes above M7.
-set_global_routing_layer_adjustment $signal_layers 0.25
-set congestion $::env(FLOW_BUILD)/reports/5_2_congestion.rpt
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
-
-# repair on global route wires
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
-repair_timing -setup -repair_tns 100 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-
-# antennas
-# The kit's technology LEF states no antenna rules, so both checks find nothing
-# unless the LEF changes.
-if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_2_antennas.rpt]} {
-  repair_antennas -iterations 5
-  check_placement -verbose
-}
-
-estimate_parasitics -global_routing
-set report $::env(FLOW_BUILD)/reports/5_2_grt.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-corner_summary $report
-write_guides $::env(FLOW_BUILD)/5_2_grt.guide
-write_db $::env(FLOW_BUILD)/5_2_grt.odb
-
-# congestion picture
-gui::show {
-  gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/Macro" visible true
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -width 1200 $::env(FLOW_BUILD)/reports/5_2_congestion.png
-} false
-
 # fill
 # Decap cells placed after routing can break spacing to its wires, so every
-# row is filled first and the router works around the fill.
-filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
+# row is filled first and the router works around the fill. Each threshold
+# voltage needs its own fill, since a filler must match its neighbours' implant.
+set fill_cells [concat {*}[lmap flavour {L R SL} {list FILLER*_ASAP7_75t_$flavour DECAP*_ASAP7_75t_$flavour}]]
+filler_placement $fill_cells
 global_connect
 
 # detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
 set drc_report $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_antennas.rpt]} {
   remove_fillers
   repair_antennas -iterations 5
-  filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
-  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  filler_placement $fill_cells
+  detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
 }
 

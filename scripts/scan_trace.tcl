@@ -83,8 +83,36 @@ proc scan_loads {start} {
         lappend queue [list [[$inst findITerm Y] getNet] $parity]
       } elseif {[regexp {^(INV|CKINV)} [$master getName]]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+      } elseif {[regexp {^AND2} [$master getName]] && [test_mode_gate $inst $iterm]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $parity]
       }
     }
   }
   return [list $inputs $outputs]
+}
+
+# A scan output's gate is an AND2 whose other input comes from the test_mode
+# port, through buffers only, and is 1 in scan test, so the chain passes it.
+proc test_mode_gate {inst chain_input} {
+  set chain_pin [[$chain_input getMTerm] getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $chain_pin} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "test_mode"} {
+          return 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        return 0
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+  }
+  return 0
 }

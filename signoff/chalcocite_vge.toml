@@ -1,10 +1,14 @@
-include = "signoff/chalcocite_vge.limits.toml"
+include = ["signoff/chalcocite_vge.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# A trial on an earlier stage's database names its folder with -D final=...
+[vars]
+final = "build/flow/final"
 
 [files]
 synth = "build/flow/synth/1_synth.v"
-odb = "build/flow/final/6_final.odb"
-gds = "build/flow/final/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +47,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "in scan test the synchronizer is bypassed and rst_n is driven by the tester as a static input"
+
+[[allow]]
+what = "unread_input"
+names = ["seg_data[124]"]
+reason = "no packet kind has a field in bit 124 (interface.rst, segment packets), so the ingress puts its own flag for a STRIP_BEGIN inside an open strip in that bit of the FIFO word"

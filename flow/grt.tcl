@@ -1,0 +1,84 @@
+source [file dirname [info script]]/settings.tcl
+
+read_db $::env(FLOW_BUILD)/5_1_cts.odb
+set block [ord::get_db_block]
+
+# slow and fast corners
+define_corners ss ff
+source $platform_dir/liberty_suppressions.tcl
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach {corner process} {ss SS ff FF} {
+  foreach flavour {LVT RVT SLVT} {
+    dict for {group date} $library_dates {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${date}.lib*]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc corner_summary {report} {
+  set file [open $report a]
+  foreach corner {ss ff} {
+    puts $file [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  close $file
+}
+
+# global route
+# M8 and M9 belong to the SoC grid, so no signal goes above M7.
+set_global_routing_layer_adjustment $signal_layers 0.25
+set congestion $::env(FLOW_BUILD)/reports/5_2_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+
+# repair on global route wires
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < 0} {incr round} {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+}
+repair_timing -setup -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# antennas
+# The kit's technology LEF states no antenna rules, so both checks find nothing
+# unless the LEF changes.
+if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_2_antennas.rpt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+set report $::env(FLOW_BUILD)/reports/5_2_grt.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+corner_summary $report
+write_guides $::env(FLOW_BUILD)/5_2_grt.guide
+write_db $::env(FLOW_BUILD)/5_2_grt.odb
+
+# congestion picture
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -width 1200 $::env(FLOW_BUILD)/reports/5_2_congestion.png
+} false
