@@ -53,3 +53,16 @@ $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/fina
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/3_power.odb
 	scripts/power_sources.tcl $< signoff/power_sources.toml
+
+# picture of the final layout
+.PHONY: final-image
+final-image: $(FINAL_BUILD)/6_final.png
+
+$(FLOW_BUILD)/keys/final_image: $(FINAL_BUILD)/6_final.odb scripts/layout_image.tcl FORCE
+	$(call KEY)
+
+$(FINAL_BUILD)/6_final.png: export LAYOUT_DB = $(FINAL_BUILD)/6_final.odb
+$(FINAL_BUILD)/6_final.png: export LAYOUT_IMAGE = $@
+$(FINAL_BUILD)/6_final.png: export QT_QPA_PLATFORM = offscreen
+$(FINAL_BUILD)/6_final.png: $(FLOW_BUILD)/keys/final_image
+	$(call run_stage,final_image,scripts/layout_image.tcl)

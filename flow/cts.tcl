@@ -30,24 +30,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # scan outputs
 # Each chain ends on a data flop that reset does not clear, so in operation its
-# port would stay unknown after reset. An AND2 with test_mode beside the port
-# holds it at 0 outside scan test, as the RTL has it, and passes the chain in
-# scan test, where test_mode is 1.
+# port would stay unknown after reset. An AND2 with test_mode ahead of the port
+# buffer holds the port at 0 outside scan test, as the RTL has it, and passes
+# the chain in scan test, where test_mode is 1.
 set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set test_mode_net [[$block findBTerm test_mode] getNet]
-set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
   }
   regexp {\[([0-9]+)\]} [$bterm getName] -> chain
-  set tail [$bterm getNet]
+  set output_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set buffer_input [$output_buffer findITerm A]
+  set tail [$buffer_input getNet]
   set gated [odb::dbNet_create $block scan_out_gated_$chain]
-  $bterm disconnect
-  $bterm connect $gated
+  $buffer_input disconnect
+  $buffer_input connect $gated
   set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$chain]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $dbu}]
+  $gate setLocation {*}[$output_buffer getLocation]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $tail
   [$gate findITerm B] connect $test_mode_net
