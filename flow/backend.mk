@@ -34,10 +34,13 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 # folder, and without it the round extracts its own.
 ECO_SPEF ?=
 export ECO_SPEF
+# ECO_ROUNDS = 0 passes the routed database through unchanged.
+ECO_ROUNDS ?= 1
+export ECO_ROUNDS
 
 $(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/settings.tcl constraints/flow.sdc \
 		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(THREADS) $(ECO_SPEF))
+	$(call KEY,$(DONT_USE_CELLS) $(THREADS) $(ECO_SPEF) $(ECO_ROUNDS))
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/keys/eco
 	$(call run_stage,eco,flow/eco.tcl)

@@ -49,8 +49,8 @@ foreach corner {ss ff} {
     set violations 1
   }
 }
-if {!$violations} {
-  puts $report "no violation, database unchanged"
+if {!$violations || $::env(ECO_ROUNDS) == 0} {
+  puts $report [expr {$violations ? "no round asked for, database unchanged" : "no violation, database unchanged"}]
   close $report
   write_db $::env(FLOW_BUILD)/5_4_eco.odb
   exit

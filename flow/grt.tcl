@@ -47,11 +47,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Hold is left to the ECO stage on extracted wires. On global-route wires the
+# clock nets made some gated branches up to 180 ps later than the placement
+# estimate, and hold repair here added 1,500 buffers in 15 minutes without
+# moving the worst endpoint.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-for {set round 0} {$round < 3 && [sta::worst_slack -min] < 0} {incr round} {
-  repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
-}
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
