@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 CI_LOG := build/ci
 
-.PHONY: model-check cases cases-check sim function four-state own-checks ci signoff
+.PHONY: model-check cases cases-check sim function four-state own-checks final-checks bad-inputs ci signoff
 
 model-check:
 	python3 -m model.selfcheck
@@ -15,7 +15,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 -m model.gen_cases build/cases > /dev/null
-	diff -r -q -x README.rst tests/cases build/cases
+	diff -r -q -x README.rst -x bad_inputs tests/cases build/cases
 
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/sim
@@ -30,6 +30,24 @@ four-state:
 own-checks: $(FLOW_BUILD)/4_place.odb
 	scripts/chain_balance.tcl $(FLOW_BUILD)/4_place.odb
 	scripts/slvt_share.tcl $(FLOW_BUILD)/4_place.odb
+
+# every project check on the final database, with sign-off's parasitics at SS
+FINAL_DB ?= $(FINAL_BUILD)/6_final.odb
+SPEF ?= $(SIGNOFF_OUT)/chalcocite_vge/parasitics/SS.spef
+FLOORPLAN_DB ?= $(FLOW_BUILD)/2_floorplan.odb
+
+FINAL_CHECKS = FLOORPLAN_DB=$(FLOORPLAN_DB) scripts/final_checks.sh $(FINAL_DB) $(SPEF) build/checks/final
+
+final-checks:
+	$(FINAL_CHECKS)
+
+# Every project check must fail on a bad input derived from a good database,
+# and pass on that database.
+PLACED_DB ?= $(FLOW_BUILD)/4_place.odb
+CLOCKED_DB ?= $(FLOW_BUILD)/5_1_cts.odb
+
+bad-inputs:
+	scripts/bad_inputs.sh $(PLACED_DB) $(CLOCKED_DB) $(FLOORPLAN_DB)
 
 # Each step runs even after a failure, so the summary counts them all.
 CI_STEPS := model-check cases-check function four-state flow own-checks
@@ -48,5 +66,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/chalcocite_vge
+# The project checks run even when sign-off fails, so both verdicts are kept.
+# They are called directly, not through a second make, so that make -n leaves
+# them alone.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/chalcocite_vge || status=1; \
+	$(FINAL_CHECKS) || status=1; \
+	exit $$status

@@ -305,6 +305,14 @@ foreach net {VDD VSS} {
 
 utl::report [format "core %.3f x %.3f um, aspect %.3f, utilization at floorplan %.3f, with taps and buffers %.3f" \
   $core_width $core_height $aspect $utilization [expr {$placed_area / $core_area}]]
+proc verdict {pass} {
+  return [expr {$pass ? "PASS" : "FAIL"}]
+}
+utl::report [format "CHECK floorplan_utilization %.3f %.2f %s" $utilization $target_utilization \
+  [verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]]]
+utl::report [format "CHECK floorplan_aspect %.3f %.2f %s" $aspect $target_aspect \
+  [verdict [expr {abs($aspect - $target_aspect) <= $target_aspect * $aspect_tolerance}]]]
+utl::report "CHECK floorplan_findings $failures 0 [verdict [expr {$failures == 0}]]"
 if {$failures} {
   utl::error FLW 301 "floorplan check: $failures findings"
 }

@@ -31,9 +31,11 @@ verilator --binary --timing -j 4 --top-module scan_shift_tb --timescale 1ns/1ps 
     tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; echo "scan shift: the simulation did not build"; exit 1; }
 plusargs=()
+unclosed=0
 while read -r index length parity end; do
     if [ "$end" != scan_out ]; then
         echo "scan shift: chain $index is $end after $length flops in the database"
+        unclosed=$((unclosed + 1))
     fi
     plusargs+=("+chain_length_$index=$length" "+chain_parity_$index=$parity")
 done < "$work/chains.txt"
@@ -42,8 +44,15 @@ status=0
 grep -v '^- ' "$work/run.log" || true
 
 # verdict
+# A chain that the trace cannot follow to its port has no expected length, so
+# it fails even where the simulation happens to agree.
+if [ "$unclosed" -eq 0 ]; then
+    echo "CHECK scan_shift_chains_traced 8 8 PASS"
+else
+    echo "CHECK scan_shift_chains_traced $((8 - unclosed)) 8 FAIL"
+fi
 checks=$(grep -c '^CHECK ' "$work/run.log" || true)
 failed=$(grep -c '^CHECK .* FAIL$' "$work/run.log" || true)
-if [ "$status" -ne 0 ] || [ "$checks" -ne 16 ] || [ "$failed" -ne 0 ]; then
+if [ "$status" -ne 0 ] || [ "$checks" -ne 16 ] || [ "$failed" -ne 0 ] || [ "$unclosed" -ne 0 ]; then
     exit 1
 fi

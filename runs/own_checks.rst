@@ -1,0 +1,188 @@
+Project checks and their bad inputs
+===================================
+
+The targets that sign-off does not measure are held by the project's own
+scripts. Each prints one line per item (``CHECK name figure limit PASS|FAIL``)
+and exits non-zero when any item fails or the script cannot run.
+``scripts/own_check.sh CHECK DATABASE [SPEF]`` runs one of them by name, and
+writes the netlist that the two simulations need from the database itself.
+
+``make final-checks`` runs all of them on ``build/flow/final/6_final.odb``,
+with the SS parasitics of the sign-off run
+(``build/signoff/chalcocite_vge/parasitics/SS.spef``, or ``SPEF=``), and writes
+one line per check to ``build/checks/final/summary.txt``. A missing database,
+parasitics file or figure is a failure. ``make signoff`` builds the final
+database, runs sign-off and then these checks, and fails if either failed.
+
+``make bad-inputs`` derives one bad input per case from a good database with
+the generators in ``tests/cases/bad_inputs/`` and passes only if each check
+passes on the good database and fails on its bad input with the named item.
+A non-zero exit without a failing item (a crash, a missing file) counts as a
+miss. The good databases are ``PLACED_DB`` (default
+``build/flow/4_place.odb``), ``CLOCKED_DB`` (``build/flow/5_1_cts.odb``) and
+``FLOORPLAN_DB`` (``build/flow/2_floorplan.odb``).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 22 22
+
+   * - check (script)
+     - measures
+     - limit
+     - bad input (generator)
+     - line printed on it
+   * - ``chain_balance``
+       (``chain_balance.tcl``)
+     - 8 chains traced from ``scan_in`` to ``scan_out`` through buffers,
+       inverters and the ``test_mode`` gate, their lengths, flops left off,
+       chains ending on the synchronizer's first stage
+     - 5% between longest and shortest
+     - chain 3 cut at flop 1200 (``chain_cut``)
+     - ``CHECK scan_chains_open 1 0 FAIL``
+   * -
+     -
+     -
+     - 300 flops of chain 2 moved to the head of chain 6
+       (``chain_unbalanced``)
+     - ``CHECK scan_chain_balance_pct 28.57 5.00 FAIL``
+   * -
+     -
+     -
+     - ``u_reset_sync.sync_first`` moved to the end of chain 4
+       (``chain_ends_on_sync_first``)
+     - ``CHECK scan_chains_ending_on_sync_first 1 0 FAIL``
+   * -
+     -
+     -
+     - ``scan_out_gate_0`` takes ``rst_n`` in place of ``test_mode``
+       (``scan_out_gate_on_rst_n``)
+     - ``CHECK scan_chains_open 1 0 FAIL``
+   * - ``scan_shift``
+       (``scan_shift_sim.sh``)
+     - Verilator shift of 2,913 random bits through every chain of the
+       netlist, delay and inversion against the trace
+     - traced length and parity, 8 chains
+     - test enable of the clock gate with the most registers
+       (1,316) tied low (``clock_gate_test_enable_low``)
+     - ``CHECK scan_shift_chain_4_length none 2400 FAIL``
+       (chains 4 to 6)
+   * - ``four_state``
+       (``four_state_sim.sh``)
+     - Icarus run of 4,000 cycles after reset on the ``geometry`` packets,
+       unknown cycles on ``seg_ready``, ``strip_valid`` and ``scan_out``
+     - 0 cycles
+     - as ``scan_out_gate_on_rst_n`` above
+     - ``CHECK scan_out_unknown_cycles 116 0 FAIL``
+   * - ``insertion_delay``
+       (``insertion_delay.tcl``)
+     - latest clock arrival at every flop and macro clock pin at SS, and
+       each macro's lead over its collar flops
+     - 350 ps, lead 50 to 80 ps
+     - one flop clocked through 8 more buffers (``late_clock``)
+     - ``CHECK insertion_delay_flops_max_ps 548.5 350 FAIL``
+   * - ``macro_paths``
+       (``macro_paths.tcl``)
+     - worst setup slack into and out of every macro in ``func`` at SS
+     - +30 ps
+     - the north-west bank moved to the south-east corner, 262 um east and
+       132 um south of its collar (``macro_moved``)
+     - ``CHECK macro_in_setup_slack_ps -228.8 30 FAIL``
+   * - ``slvt_share``
+       (``slvt_share.tcl``)
+     - SLVT cells over all standard cells, taps, fill and decap left out
+     - 35%
+     - LVT and RVT cells swapped to SLVT up to 36% (``slvt_over_limit``)
+     - ``CHECK slvt_share_pct 36.00 35.0 FAIL``
+   * - ``floorplan``
+       (``check_floorplan.tcl``)
+     - utilization at floorplan, core aspect, macros, keep-outs, pins,
+       routing layers, supplies
+     - 0.54 +- 0.01, 1.60 within 2%, no finding
+     - top 10 um of the core and its rows removed (``core_shrunk``)
+     - ``CHECK floorplan_aspect 1.699 1.60 FAIL``
+
+Runs
+----
+
+Every figure in this record was made on 2026-12-21 with the scripts of the
+working tree of that day, on copies of the flow's databases under
+``build/checks``. The placed database and its floorplan are those whose stage
+keys match commit 6c8d788. The clock tree database was written at 16:56 by
+``flow/cts.tcl`` of commit 6c8d788. Neither database has routing, so every
+timing figure here rests on parasitics estimated from placement, and the
+placed database is timed with ideal clocks.
+
+================== ================ ==================================== ========
+check              good input       figure on the good input             verdict
+================== ================ ==================================== ========
+chain_balance      placed, clocked  0.04% (2,400 to 2,401 flops)         PASS
+scan_shift         clocked          8 of 8 chains                        PASS
+four_state         clocked          0 unknown cycles                     PASS
+insertion_delay    clocked          391.5 ps (flops), 317.6 ps (macros)  FAIL
+macro_paths        placed           +290.6 ps in, +689.2 ps out          PASS
+slvt_share         placed           11.01%                               PASS
+floorplan          placed           0.540, aspect 1.602                  PASS
+================== ================ ==================================== ========
+
+``make bad-inputs`` took 15 min 34 s and ended with one miss. Every bad input
+failed its check on the named item, and every check but one passed on its
+good input. The insertion delay check failed on the clock tree database
+itself: the latest flop (``u_record_store.u_mem_04.compare_expect``) is at
+391.5 ps, and 12 of the 52 macro lead items lie outside 50 to 80 ps. Its pass
+side is therefore not yet shown. On ``late_clock`` it names the delayed flop as
+the latest, at 548.5 ps, so it does see that fault. The two simulations take
+about 150 s each, and every other case under 70 s.
+
+A clock tree database written at 16:27, before commit 6c8d788, gave 4,000
+unknown ``scan_out`` cycles in the four-state run. The scan output gate of
+that database sat after the port buffer rather than ahead of it. The database
+of 16:56 gives none.
+
+Findings in the checks
+----------------------
+
+The scan shift simulation used to pass a chain that the trace could not
+follow to its port, as long as the simulated delay matched the traced length.
+It now fails such a chain (``CHECK scan_shift_chains_traced``). The chain
+check sees no clock gate test enable, so a wrong one is found only by the
+simulation. A bank 262 um east of its collar still met the macro path limit
+at placement (+71.9 ps), because the check judges slack and not distance.
+
+Trial of the final checks
+-------------------------
+
+``scripts/final_checks.sh`` was run on a copy of the clock tree database in
+place of the final one, first with no parasitics file and then with a SPEF
+that OpenROAD estimated from the placement of that copy. Without the file,
+the two timing checks failed before reading the database, as they must. With
+it, the insertion delay was the same 391.5 ps as with the checks' own
+estimate, and the macro paths met the limit with propagated clocks.
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay none 350 FAIL (no figure, exit 1)
+   macro_paths none 30 FAIL (no figure, exit 1)
+   slvt_share 9.09 35.0 PASS
+   floorplan_utilization 0.540 0.54 PASS
+   floorplan_aspect 1.602 1.60 PASS
+
+   CHECK insertion_delay_flops_max_ps 391.5 350 FAIL
+   CHECK macro_in_setup_slack_ps 198.9 30 PASS
+   CHECK macro_out_setup_slack_ps 702.2 30 PASS
+
+The whole run took 6 min 16 s, of which the two simulations took 154 s and
+179 s.
+
+Not run
+-------
+
+No final database exists yet, so ``make final-checks`` and ``make signoff``
+were not run, and no check has read parasitics extracted by sign-off. The SLVT
+count on a database with fill and decap cells, the scan shift on a cut chain
+and the floorplan check on a routed database have not been run.

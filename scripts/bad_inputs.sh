@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+if [ $# -ne 3 ]; then
+    echo "usage: scripts/bad_inputs.sh PLACED.odb CLOCKED.odb FLOORPLAN.odb" >&2
+    exit 2
+fi
+placed=$(realpath "$1")
+clocked=$(realpath "$2")
+FLOORPLAN_DB=$(realpath "$3")
+export FLOORPLAN_DB
+cd "$(dirname "$0")/.."
+generators=tests/cases/bad_inputs
+out=build/checks/bad_inputs
+rm -rf "$out"
+mkdir -p "$out"
+misses=0
+
+# A check fails by its own verdict: a non-zero exit with the named item among
+# its failing ones. An exit without a failing item is a crash or a missing
+# input, and catches nothing.
+expect() {
+    local name=$1 check=$2 database=$3 wanted=$4 item=${5:-}
+    local log=$out/$name.$check.log
+    local start status=0 got
+    start=$(date +%s)
+    scripts/own_check.sh "$check" "$database" > "$log" 2>&1 || status=$?
+    local items failed
+    items=$(grep -c '^CHECK ' "$log")
+    failed=$(grep -c '^CHECK .* FAIL$' "$log")
+    if [ "$status" -eq 0 ] && [ "$failed" -eq 0 ] && [ "$items" -gt 0 ]; then
+        got=pass
+    elif [ "$status" -ne 0 ] && [ "$failed" -gt 0 ]; then
+        got=fail
+        if [ -n "$item" ] && ! grep -E -q "^CHECK $item .* FAIL$" "$log"; then
+            got="fail, but not on $item"
+        fi
+    else
+        got="no verdict (exit $status)"
+    fi
+    local line="$name $check: expected $wanted, got $got, $(($(date +%s) - start)) s"
+    if [ "$failed" -gt 0 ]; then
+        line="$line, $failed failing items: $(grep -E -m 1 "^CHECK ${item:-.*} .* FAIL$" "$log" || grep -m 1 '^CHECK .* FAIL$' "$log")"
+    fi
+    if [ "$got" = "$wanted" ]; then
+        echo "ok   $line" | tee -a "$out/summary.txt"
+    else
+        echo "MISS $line" | tee -a "$out/summary.txt"
+        misses=$((misses + 1))
+    fi
+}
+
+derive() {
+    local name=$1 base=$2
+    if ! "$generators/$name.tcl" "$base" "$out/$name.odb" > "$out/$name.generate.log" 2>&1 || [ ! -f "$out/$name.odb" ]; then
+        tail -5 "$out/$name.generate.log"
+        echo "MISS $name: no bad input written" | tee -a "$out/summary.txt"
+        misses=$((misses + 1))
+        return 1
+    fi
+}
+
+# good inputs
+expect placed chain_balance "$placed" pass
+expect placed slvt_share "$placed" pass
+expect placed macro_paths "$placed" pass
+expect placed floorplan "$placed" pass
+expect clocked chain_balance "$clocked" pass
+expect clocked scan_shift "$clocked" pass
+expect clocked four_state "$clocked" pass
+expect clocked insertion_delay "$clocked" pass
+
+# scan chains
+derive chain_cut "$placed" &&
+    expect chain_cut chain_balance "$out/chain_cut.odb" fail scan_chains_open
+derive chain_unbalanced "$placed" &&
+    expect chain_unbalanced chain_balance "$out/chain_unbalanced.odb" fail scan_chain_balance_pct
+derive chain_ends_on_sync_first "$placed" &&
+    expect chain_ends_on_sync_first chain_balance "$out/chain_ends_on_sync_first.odb" fail scan_chains_ending_on_sync_first
+if derive scan_out_gate_on_rst_n "$clocked"; then
+    expect scan_out_gate_on_rst_n chain_balance "$out/scan_out_gate_on_rst_n.odb" fail scan_chains_open
+    expect scan_out_gate_on_rst_n four_state "$out/scan_out_gate_on_rst_n.odb" fail scan_out_unknown_cycles
+fi
+derive clock_gate_test_enable_low "$clocked" &&
+    expect clock_gate_test_enable_low scan_shift "$out/clock_gate_test_enable_low.odb" fail 'scan_shift_chain_[0-9]+_length'
+
+# cells, macros, floorplan and clock
+derive slvt_over_limit "$placed" &&
+    expect slvt_over_limit slvt_share "$out/slvt_over_limit.odb" fail slvt_share_pct
+derive macro_moved "$placed" &&
+    expect macro_moved macro_paths "$out/macro_moved.odb" fail macro_in_setup_slack_ps
+derive core_shrunk "$placed" &&
+    expect core_shrunk floorplan "$out/core_shrunk.odb" fail floorplan_aspect
+derive late_clock "$clocked" &&
+    expect late_clock insertion_delay "$out/late_clock.odb" fail insertion_delay_flops_max_ps
+
+echo "$misses misses" | tee -a "$out/summary.txt"
+test "$misses" -eq 0

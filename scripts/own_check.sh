@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+    echo "usage: scripts/own_check.sh CHECK DATABASE.odb [PARASITICS.spef]" >&2
+    echo "checks: chain_balance scan_shift four_state insertion_delay macro_paths slvt_share floorplan" >&2
+    exit 2
+fi
+check=$1
+if [ ! -f "$2" ]; then
+    echo "$check: no database $2"
+    exit 1
+fi
+database=$(realpath "$2")
+parasitics=()
+if [ $# -eq 3 ]; then
+    if [ ! -f "$3" ]; then
+        echo "$check: no parasitics $3"
+        exit 1
+    fi
+    parasitics=("$(realpath "$3")")
+fi
+floorplan=$(realpath "${FLOORPLAN_DB:-build/flow/2_floorplan.odb}")
+cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+case $check in
+    chain_balance | slvt_share)
+        "scripts/$check.tcl" "$database"
+        ;;
+    insertion_delay | macro_paths)
+        "scripts/$check.tcl" "$database" "${parasitics[@]}"
+        ;;
+    scan_shift)
+        scripts/scan_shift_sim.sh "$database"
+        ;;
+    four_state)
+        work=build/checks/netlists/$(basename "$database" .odb)
+        rm -rf "$work"
+        mkdir -p "$work"
+        SCAN_DB=$database SCAN_WORK=$work openroad -no_init -no_splash -exit -threads 4 \
+            -log "$work/netlist.log" scripts/scan_netlist.tcl > /dev/null \
+            || { tail -5 "$work/netlist.log"; echo "four-state: no netlist from $2"; exit 1; }
+        scripts/four_state_sim.sh tests/cases/geometry.pkt "$work/netlist.v"
+        ;;
+    floorplan)
+        if [ ! -f "$floorplan" ]; then
+            echo "floorplan: no floorplan database $floorplan"
+            exit 1
+        fi
+        CHECK_DB=$database CHECK_FLOORPLAN_DB=$floorplan \
+            openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+        ;;
+    *)
+        echo "own check: no check named $check" >&2
+        exit 2
+        ;;
+esac
