@@ -16,10 +16,17 @@ synth-2  ee84229  synthesis           n/a       n/a       n/a      n/a      n/a 
 place-2  47bbedd  global placement    -158.6    -557.6    +12.9    n/a      n/a   as synth-2
 place-3  99293c9  global placement    +91.6     0         +12.0    n/a      n/a   as synth-2
 cts-1    0793d17  clock tree (trial)  +2.5      0         -46.7    n/a      n/a   on place-2
+cts-3    6c8d788  clock tree          -2.3      -2.3      +6.5     n/a      n/a   101,771 cells
+grt-1    6c8d788  global route        n/a       n/a       -88      0        n/a   stopped in hold repair
+grt-2    e190976  global route        +2.2      0         -120.5   0        n/a   980,602 um
+route-1  e190976  detailed route      n/a       n/a       n/a      n/a      32105 stopped in pass 2
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
 ``synth_cover_rows.rst`` records. ``place-2`` and ``place-3`` are recorded in
 ``place_buffer_chain.rst``, and ``cts-1`` in ``cts_trial.rst`` (hold there is
-the worse of SS and FF, before hold repair). No run has reached routing or DRC
-yet.
+the worse of SS and FF, before hold repair). The first back-end pass
+(``cts-3`` to ``route-1``, on ``place-3``) is recorded in ``back_end.rst``;
+hold there is the worse of SS and FF, and the DRC column gives the router's
+own violation count. The project's own checks and their bad inputs are in
+``own_checks.rst``. No run has reached a routed database yet.

@@ -1,5 +1,7 @@
 include = ["signoff/chalcocite_vge.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# about 100,000 cells after the tree, so every tool's time-out is stretched threefold
+patience = 3
 
 # A trial on an earlier stage's database names its folder with -D final=...
 [vars]

@@ -1,0 +1,138 @@
+First back-end pass
+===================
+
+The pass starts from the placed database of ``place-3`` (commit 99293c9).
+The later edits to ``constraints/flow.sdc`` and ``flow/scan.tcl`` before it
+are comments and an equivalent check, so the placement was kept and its stage
+keys were brought up to date by hand. Every later stage ran from ``make`` on
+the committed scripts named in each row.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the register tree with the tree builder while the
+macro clock pins are off the clock net, removes the builder's delay chains,
+moves each clock gate to the ungated tree net within 60 um that brings its
+registers' mean arrival nearest 320 ps, delays the register tree towards the
+gated mean, and hangs each macro on a buffer of its own fed from the net that
+gives a lead nearest 65 ps over its collar flops. Timing is then repaired at
+SS and FF with a 10 ps hold margin. Run ``cts-3`` (commit 6c8d788, 10 threads,
+831 s):
+
+.. code-block:: text
+
+   flops: 19202 clock pins, insertion 307.9 to 391.5 ps
+   u_record_store.u_mem_13.u_macro/clk        insertion 312.5 ps, lead 33.3 to 39.9 ps
+   u_record_store.u_mem_04.u_macro/clk        insertion 277.2 ps, lead 106.8 to 114.3 ps
+   ss: setup WNS -2.3 TNS -2.3, hold WNS 15.7 TNS 0.0
+   ff: setup WNS 251.7 TNS 0.0, hold WNS 6.5 TNS 0.0
+
+Hold repair added 15,835 buffers (BUFx2), and 11,515 of them sit on scan
+paths into an SI pin. The chains are stitched by location, so neighbours on
+a chain often hang on different gated branches whose arrivals differ by up to
+80 ps. The block has 101,771 cells after the tree, taps excluded.
+
+Two variants of the tap step were tried on the same placement and dropped:
+
+=================================================== ==================== =========
+variant                                             insertion at flops   SS setup
+=================================================== ==================== =========
+``cts-3`` as committed                              307.9 to 391.5 ps    -2.3 ps
+a gate may reach 150 um where no net within 60 um   307.7 to 464.2 ps    -6.9 ps
+fits within 15 ps
+a gate that drives one buffer drives its leaves     304.8 to 404.5 ps    -0.8 ps
+itself
+=================================================== ==================== =========
+
+The far taps loaded long nets and slowed every sink on them. The insertion
+delay limit of 350 ps is missed by 41.5 ps. The latest sinks are the record
+store collars of the north row (370 to 390 ps), whose gates found no early
+enough net within reach.
+
+Global route
+------------
+
+``flow/grt.tcl`` routes on M2 to M7 with a 0.25 adjustment, repairs slew and
+setup on the global-route wires and checks antennas. Run ``grt-2``
+(commit e190976, 10 threads, 604 s): no overflow on any layer, 980,602 um of
+wire, setup +2.2 ps at SS, hold -99.8 ps at SS and -120.5 ps at FF (TNS
+-51,845 ps at FF).
+
+On global-route wires a few gated branches arrive much later than the
+placement estimate of the tree stage gave. A probe of every gate's arrival
+under both estimates (SS) found the outliers on a handful of tree nets:
+
+.. code-block:: text
+
+   pin                                                        placement  global route
+   u_sorter.g_queue[0].u_queue.g_slot[4].u_clock_gate.u_icg/GCLK  288.3     388.7  +100.4
+   u_sorter.g_queue[0].u_queue.g_slot[1].u_clock_gate.u_icg/CLK   244.4     324.3   +79.9
+   u_record_store.u_mem_05.u_clock_gate.u_icg/GCLK                295.1     375.1   +80.0
+   clkbuf_macro_13/Y                                              314.1     388.4   +74.3
+   u_coverage.u_crossing.u_gate_product.u_icg/GCLK                291.8     348.6   +56.8
+
+The four sorter queue gates, the macro buffer and the record store gates
+above hang on the same register-tree net, which spans 170 um. The worst hold path launches from
+a sorter queue slot (clock 191 ps) into the SI pin of the neighbouring queue's
+slot, whose gate hangs on a 170 um register-tree net that also feeds a macro
+buffer 125 um from its driver (clock 372 ps). Hold repair on these wires
+(``grt-1``) added about 1,500 buffers in 15 minutes without moving the worst
+endpoint and was stopped, so hold is left to the ECO stage.
+
+Detailed routing was started on this database although hold is far from met,
+because this pass is to reach a routed database and a whole sign-off run.
+
+Detailed route
+--------------
+
+``flow/route.tcl`` fills every row and runs the detailed router on the
+database of ``grt-2``. Run ``route-1`` (commit e190976, 10 threads) took
+64 minutes for its first pass (peak 37.3 GB) and left 32,105 violations,
+nearly all on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1548      0    330      0    151
+   Metal Spacing       91      0    781      0   1835      0    231
+   Recheck             16      0   5624      0   3836      0   1006
+   Short                0      2   3057    109    887     20    265
+   eolKeepOut           0      0   8172      0   1207      0    759
+   Total wire length = 792398 um (M2 174419, M3 262374, M7 5244)
+
+Its second pass reached 20% in 20 minutes, which put the end of routing
+hours past the session, so the run was stopped there and wrote no database.
+No routed database, GDS of a routed design or routed timing exists yet.
+
+The layout of ``grt-2`` packs the logic into the band between the two macro
+rows, while the areas beside the macros stay nearly empty, and M7 carries
+almost nothing. Global routing works with one 0.25 adjustment on every layer,
+so it fills M2 and M3 close to what pin access leaves free.
+
+Sign-off on the global-route database
+-------------------------------------
+
+With no routed database, a whole ``signoff run`` (6 cores, 27 minutes) was
+made on the database of ``grt-2`` and a GDS streamed from it by
+``flow/final.tcl``, named with ``-D final=``. It is no sign-off, and its
+figures were not recorded in ``runs/signoff.csv``.
+
+=================================== =====================================================
+result                              checks
+=================================== =====================================================
+passed                              lock, design, bench, coverage (99.6% lines, 98.8%
+                                    branches), mutants (90%, 85% control), size (83,953
+                                    cells), goals, gatesim, equiv, rtl, structure,
+                                    crossings, placement, macros, grid, antenna (the kit
+                                    has no rules), drc (105 of 522 windows; 34,712
+                                    markers in rules that stock blocks break too)
+failed for lack of routing          routing and lvs (103,421 open nets), parasitics,
+                                    corners, slack, clocks, electrical, power, ir, and
+                                    sdc, constrained and exceptions, which stop when
+                                    extraction finds no routed net
+not judged                          record (no row yet), levels, faults, frozen, rebuilt
+=================================== =====================================================
+
+The placement check gives 101,942 placed cells, 15,718 um2 of cells and 59.0%
+utilization of the core with the macros. LVS also reports 19,955 n-wells
+without a tap, because fill goes in only before detailed routing.
