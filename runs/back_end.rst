@@ -4,8 +4,10 @@ First back-end pass
 The pass starts from the placed database of ``place-3`` (commit 99293c9).
 The later edits to ``constraints/flow.sdc`` and ``flow/scan.tcl`` before it
 are comments and an equivalent check, so the placement was kept and its stage
-keys were brought up to date by hand. Every later stage ran from ``make`` on
-the committed scripts named in each row.
+keys were brought up to date by hand. A CI dry run in a fresh clone of commit
+22ed184 (4 threads) later wrote a synthesized netlist and a placed database
+byte for byte equal to these. Every later stage ran from ``make`` on the
+committed scripts named in each row.
 
 Clock tree
 ----------
@@ -136,3 +138,49 @@ not judged                          record (no row yet), levels, faults, frozen,
 The placement check gives 101,942 placed cells, 15,718 um2 of cells and 59.0%
 utilization of the core with the macros. LVS also reports 19,955 n-wells
 without a tap, because fill goes in only before detailed routing.
+
+Next pass
+---------
+
+The router's first pass shows where the next one must start. Global routing
+with 0.5 on M2, 0.4 on M3 and 0.15 on M4 to M7 in place of a flat 0.25
+(``grt-3``, a trial on the same tree, 8 threads) also has no overflow, moves
+26% of the M2 demand and 18% of the M3 demand upwards, and gives setup +1.3 ps
+and hold -55.7 ps at SS and -66.4 ps at FF:
+
+======= ================ ================
+layer   demand, grt-2    demand, grt-3
+======= ================ ================
+M2      369,656 (39.2%)  274,504 (43.9%)
+M3      444,534 (34.1%)  362,964 (36.3%)
+M4      248,448 (24.8%)  312,696 (27.9%)
+M5      145,508 (13.3%)  214,915 (17.3%)
+M6      172,573 (21.1%)  201,814 (21.6%)
+M7        8,265 (1.0%)    12,648 (1.3%)
+======= ================ ================
+
+The percentages are of each layer's capacity after its adjustment. The first
+pass of the detailed router on the trial database (9 threads, while other runs
+shared the machine) finds fewer violations at each point that both runs
+printed:
+
+=============== ================== ==================
+first pass      violations, grt-2  violations, grt-3
+=============== ================== ==================
+30% done        7,385              6,315
+60% done        14,061             11,679
+=============== ================== ==================
+
+The other changes that the reports call for, in order of their effect on
+routing:
+
+* Stitch each chain along the clock branches, flops of one gate together, so
+  that neighbours share their clock. That removes most of the 11,515 hold
+  buffers on shift paths, which now crowd the logic band.
+* Spread the logic band towards the empty areas beside the macro rows, which
+  the placement density of 0.60 leaves nearly unused.
+* Take a tap for a clock gate or a macro only from a tree net whose loads lie
+  close together, and place each gate beside the root of its branch. The
+  register-tree net that fed four sorter queue gates and a macro buffer 125 um
+  away made those branches 80 to 100 ps later on global-route wires than the
+  tree stage estimated.

@@ -70,10 +70,11 @@ nearly all on M2 and M3, so routability comes first in the next pass
 (`runs/back_end.rst`). The scan chains, stitched by location, cost 11,515 hold
 buffers on shift paths. RTL freeze waits for the routed pass. The design is
 about 84,000 cells against the plan's estimate of 50,000
-(`runs/synth_cover_rows.rst`). CI takes about 45 minutes on four threads (a
-dry run of commit 99293c9: synthesis 5.5 minutes, global placement 21.5,
-sign-off's function checks about 8, its early check 5), over twice its aim of
-20 minutes, mainly because of global placement. `make bad-inputs` (15 minutes)
+(`runs/synth_cover_rows.rst`). CI takes 45 to 51 minutes on four threads (a
+dry run of commit 22ed184 in a fresh clone with an empty HOME, 6 passed and 0
+failed, while the router shared the machine: synthesis 5.7 minutes, global
+placement 22.9, sign-off's function checks 6, its early check 6.4), over twice
+its aim of 20 minutes, mainly because of global placement. `make bad-inputs` (15 minutes)
 is not part of CI.
 
 ## Tools
