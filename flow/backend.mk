@@ -9,14 +9,14 @@ eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
-$(FLOW_BUILD)/keys/cts: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/settings.tcl constraints/flow.sdc FORCE
+$(FLOW_BUILD)/keys/cts: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS))
 
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/keys/cts
 	$(call run_stage,cts,flow/cts.tcl)
 
 # global route with repair on its wires
-$(FLOW_BUILD)/keys/grt: $(FLOW_BUILD)/5_1_cts.odb flow/grt.tcl flow/settings.tcl constraints/flow.sdc FORCE
+$(FLOW_BUILD)/keys/grt: $(FLOW_BUILD)/5_1_cts.odb flow/grt.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
 
 $(FLOW_BUILD)/5_2_grt.odb: export QT_QPA_PLATFORM = offscreen
@@ -24,7 +24,7 @@ $(FLOW_BUILD)/5_2_grt.odb: $(FLOW_BUILD)/keys/grt
 	$(call run_stage,grt,flow/grt.tcl)
 
 # fill and detailed route
-$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_2_grt.odb flow/route.tcl flow/settings.tcl constraints/flow.sdc FORCE
+$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_2_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
 
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
@@ -38,7 +38,7 @@ export ECO_SPEF
 ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 
-$(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/settings.tcl constraints/flow.sdc \
+$(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc \
 		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(THREADS) $(ECO_SPEF) $(ECO_ROUNDS))
 
