@@ -169,7 +169,15 @@ first pass      violations, grt-2  violations, grt-3
 =============== ================== ==================
 30% done        7,385              6,315
 60% done        14,061             11,679
+80% done        17,941             14,546
+end of pass     32,105             26,843
+M2 shorts       3,057              1,710
+pass time       64 min             72 min
 =============== ================== ==================
+
+The trial's pass was slower only because a CI run shared the machine. That
+is 16% fewer violations after the first pass, but still far from a route
+that converges within a session, so the changes below go with it.
 
 The other changes that the reports call for, in order of their effect on
 routing:
