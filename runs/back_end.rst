@@ -175,9 +175,10 @@ M2 shorts       3,057              1,710
 pass time       64 min             72 min
 =============== ================== ==================
 
-The trial's pass was slower only because a CI run shared the machine. That
-is 16% fewer violations after the first pass, but still far from a route
-that converges within a session, so the changes below go with it.
+The trial's pass ran on 9 threads while a CI run shared the machine, so its
+time does not compare. It ends with 16% fewer violations, which is still far
+from a route that converges within a session, so the changes below go with
+it.
 
 The other changes that the reports call for, in order of their effect on
 routing:
