@@ -24,9 +24,14 @@ $(FLOW_BUILD)/5_2_grt.odb: $(FLOW_BUILD)/keys/grt
 	$(call run_stage,grt,flow/grt.tcl)
 
 # fill and detailed route
-$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_2_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(THREADS))
+# The router scales with threads where the stages before it hardly do, so it
+# takes a count of its own. Results repeat at a fixed count.
+ROUTE_THREADS ?= $(THREADS)
 
+$(FLOW_BUILD)/keys/route: $(FLOW_BUILD)/5_2_grt.odb flow/route.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS))
+
+$(FLOW_BUILD)/5_3_route.odb: private OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
@@ -40,8 +45,9 @@ export ECO_ROUNDS
 
 $(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc \
 		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(THREADS) $(ECO_SPEF) $(ECO_ROUNDS))
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_SPEF) $(ECO_ROUNDS))
 
+$(FLOW_BUILD)/5_4_eco.odb: private OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/keys/eco
 	$(call run_stage,eco,flow/eco.tcl)
 

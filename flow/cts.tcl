@@ -146,6 +146,25 @@ proc ungated_taps {root} {
   return $taps
 }
 
+# A tap that would stretch its net beyond 120 um is refused. On global-route
+# wires such nets came out 80 to 100 ps later than the placement estimate on
+# which the taps are chosen (a 170 um net that carried four gates and a macro
+# buffer).
+proc net_span {net x y} {
+  set x_min $x
+  set x_max $x
+  set y_min $y
+  set y_max $y
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x_min [expr {min($x_min, $inst_x)}]
+    set x_max [expr {max($x_max, $inst_x)}]
+    set y_min [expr {min($y_min, $inst_y)}]
+    set y_max [expr {max($y_max, $inst_y)}]
+  }
+  return [expr {($x_max - $x_min + $y_max - $y_min) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc nearest_tap {taps x y target reach} {
   set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best ""
@@ -160,7 +179,7 @@ proc nearest_tap {taps x y target reach} {
       set closest [list $net $error]
       set closest_distance $distance
     }
-    if {$distance <= $reach && $error < $best_error} {
+    if {$distance <= $reach && $error < $best_error && [net_span $net $x $y] <= 120.0} {
       set best [list $net $error]
       set best_error $error
     }

@@ -36,8 +36,20 @@ foreach corner {ss ff} {
     set violations 1
   }
 }
-if {!$violations || $::env(ECO_ROUNDS) == 0} {
-  puts $report [expr {$violations ? "no round asked for, database unchanged" : "no violation, database unchanged"}]
+# The route stage stops after a fixed number of router passes, so the round
+# also runs when its report still lists violations.
+set markers 0
+set file [open $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $file
+puts $report "routing violations left by the route stage: $markers"
+
+if {(!$violations && !$markers) || $::env(ECO_ROUNDS) == 0} {
+  puts $report [expr {$violations || $markers ? "no round asked for, database unchanged" : "no violation, database unchanged"}]
   close $report
   write_db $::env(FLOW_BUILD)/5_4_eco.odb
   exit
@@ -50,8 +62,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Fill is taken out so that new and resized cells find room, and put back
-# once they are placed.
+# Fill is taken out so that new and resized cells find room.
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -99,10 +110,12 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_4_congestion.rpt
 puts $report "[dict size $changed] nets rerouted"
 
+# Fill goes back ahead of the router, as in the route stage.
 set fill_cells [concat {*}[lmap flavour {L R SL} {list FILLER*_ASAP7_75t_$flavour DECAP*_ASAP7_75t_$flavour}]]
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc $::env(FLOW_BUILD)/reports/5_4_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -22,8 +22,14 @@ proc corner_summary {report} {
 }
 
 # global route
-# M8 and M9 belong to the SoC grid, so no signal goes above M7.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# M8 and M9 belong to the SoC grid, so no signal goes above M7. Pin access
+# leaves M2 and M3 less room than their tracks suggest, and a flat 0.25 left the
+# detailed router with 32,105 violations after its first pass, nearly all of
+# them there. The heavier adjustments below move a quarter of the M2 demand
+# and a fifth of the M3 demand upwards without overflow.
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion $::env(FLOW_BUILD)/reports/5_2_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
 

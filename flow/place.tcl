@@ -11,15 +11,52 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains
 # The chains are cut from the placed flops in eight bands of equal count, west to
 # east. Each runs up the west half of its band and back down the east half, so
-# both ends lie near the scan pins on the south edge.
+# both ends lie near the scan pins on the south edge. A flop behind a clock gate
+# is sorted by the centre of its gate's flops, so that each gated branch stays
+# together in its chain. A shift path between two branches takes the skew
+# between them, and such paths carried nearly all the hold buffers of the
+# first tree (12,239 on 9,646 paths, against 704 on 9,548 paths inside one
+# branch).
 set block [ord::get_db_block]
 set flops {}
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set branch ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set branch [[$iterm getInst] getName]
+      }
+    }
+    lappend flops [list $x $y $inst $branch]
+    if {$branch ne ""} {
+      dict lappend branches $branch [list $x $y]
+    }
   }
 }
+
+set centres [dict create]
+dict for {branch points} $branches {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  dict set centres $branch [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Each entry becomes {key_x key_y y inst branch}. Tcl's lsort is stable, so the
+# minor keys are sorted first.
+set flops [lmap entry $flops {
+  lassign $entry x y inst branch
+  if {$branch eq ""} {
+    list $x $y $y $inst $branch
+  } else {
+    list {*}[dict get $centres $branch] $y $inst $branch
+  }
+}]
 
 # A chain that ends on the reset synchronizer's first stage would carry rst_n
 # into scan_out, so those flops never go last.
@@ -40,15 +77,21 @@ while {[llength $nets]} {
 }
 
 set chain_count [llength [get_ports scan_in*]]
-set flops [lsort -integer -index 0 $flops]
+proc branch_order {entries direction} {
+  set entries [lsort -integer $direction -index 2 $entries]
+  set entries [lsort $direction -index 4 $entries]
+  return [lsort -integer $direction -index 1 $entries]
+}
+
+set flops [lsort -integer -index 0 [lsort -index 4 $flops]]
 set total [llength $flops]
 set report [open $::env(FLOW_BUILD)/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
   set half [expr {[llength $band] / 2}]
-  set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
-  set order [lmap entry $order {lindex $entry 2}]
+  set order [concat [branch_order [lrange $band 0 [expr {$half - 1}]] -increasing] \
+    [branch_order [lrange $band $half end] -decreasing]]
+  set order [lmap entry $order {lindex $entry 3}]
   if {[lindex $order end] in $first_stages} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }

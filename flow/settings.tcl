@@ -19,4 +19,4 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 
 # placement
-set place_density 0.60
+set place_density 0.48
