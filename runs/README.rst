@@ -20,6 +20,9 @@ cts-3    6c8d788  clock tree          -2.3      -2.3      +6.5     n/a      n/a 
 grt-1    6c8d788  global route        n/a       n/a       -88      0        n/a   stopped in hold repair
 grt-2    e190976  global route        +2.2      0         -120.5   0        n/a   980,602 um
 route-1  e190976  detailed route      n/a       n/a       n/a      n/a      32105 stopped in pass 2
+place-4  3420cad  global placement    +65.8     0         +13.4    n/a      n/a   92,106 cells
+cts-4    3420cad  clock tree          +4.3      0         +7.5     n/a      n/a   98,576 cells
+grt-4    3420cad  global route        +101.6    0         -20.8    0        n/a   1,216,922 um
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -28,5 +31,8 @@ route-1  e190976  detailed route      n/a       n/a       n/a      n/a      3210
 the worse of SS and FF, before hold repair). The first back-end pass
 (``cts-3`` to ``route-1``, on ``place-3``) is recorded in ``back_end.rst``;
 hold there is the worse of SS and FF, and the DRC column gives the router's
-own violation count. The project's own checks and their bad inputs are in
+own violation count. The second pass (``place-4`` onwards) is recorded there
+too. Its global-route figures are those of a fresh session on the stage's
+database and guides, since the stage's own session reads much worse
+(``back_end.rst``). The project's own checks and their bad inputs are in
 ``own_checks.rst``. No run has reached a routed database yet.

@@ -193,3 +193,89 @@ routing:
   register-tree net that fed four sorter queue gates and a macro buffer 125 um
   away made those branches 80 to 100 ps later on global-route wires than the
   tree stage estimated.
+
+Second back-end pass
+====================
+
+The second pass carries the changes listed above, each from a report of the
+first. It reruns placement, so its stages start at ``place-4``.
+
+====================== =================================================== =======================
+stage                  change                                              first-pass report
+====================== =================================================== =======================
+``flow/place.tcl``     a gated flop is sorted by the centre of its gate's  12,239 hold buffers on
+                       flops, so each gated branch stays together in its   9,646 shift paths between
+                       chain                                               branches
+``flow/settings.tcl``  placement density 0.48 in place of 0.60            logic band packed, areas
+                                                                           beside the macros empty
+``flow/cts.tcl``       no tap that would stretch its net beyond 120 um     170 um tree net 80 to
+                                                                           100 ps late on global
+                                                                           route
+``flow/grt.tcl``       adjustments 0.5 on M2, 0.4 on M3, 0.15 above       router's violations on
+                                                                           M2 and M3
+``flow/route.tcl``     the router stops after pass 6, and the ECO stage   an hour a pass
+                       takes the rest
+====================== =================================================== =======================
+
+Placement
+---------
+
+Run ``place-4`` (6 threads, 1,038 s) spreads the logic into the channels
+between the macros. Setup is +65.8 ps and hold +13.4 ps at SS with ideal
+clocks, against +91.6 ps and +12.0 ps for ``place-3``. The chains keep 2,400
+to 2,401 flops each.
+
+Clock tree
+----------
+
+Run ``cts-4`` (6 threads, 697 s):
+
+.. code-block:: text
+
+   flops: 19202 clock pins, insertion 304.0 to 412.8 ps
+   u_record_store.u_mem_06.u_macro/clk        insertion 309.9 ps, lead 94.1 to 102.9 ps
+   u_record_store.u_mem_03.u_macro/clk        insertion 319.9 ps, lead 44.4 to 51.0 ps
+   ss: setup WNS 4.3 TNS 0.0, hold WNS 21.2 TNS 0.0
+   ff: setup WNS 235.1 TNS 0.0, hold WNS 7.5 TNS 0.0
+
+=============================== ============= =============
+figure                          ``cts-3``     ``cts-4``
+=============================== ============= =============
+hold buffers                    15,835        4,525
+cells after the tree            101,771       98,576
+latest flop                     391.5 ps      412.8 ps
+macro lead items outside 50-80  12 of 52      13 of 52
+=============================== ============= =============
+
+With the chains ordered by branch, hold repair needs 71% fewer buffers. The
+spread placement
+lengthens the tree, so the insertion delay limit is now missed by 62.8 ps.
+
+Global route
+------------
+
+Run ``grt-4`` (6 threads, 1,596 s) ends without overflow after its extra
+iterations, with 1,216,922 um of wire (24% more than ``grt-2``):
+
+======= ================ ================
+layer   demand, grt-2    demand, grt-4
+======= ================ ================
+M2      369,656 (39.2%)  330,445 (52.8%)
+M3      444,534 (34.1%)  452,113 (45.3%)
+M4      248,448 (24.8%)  416,971 (37.3%)
+M5      145,508 (13.3%)  276,701 (22.3%)
+M6      172,573 (21.1%)  251,901 (26.9%)
+M7        8,265 (1.0%)    38,441 (4.1%)
+======= ================ ================
+
+Timing on the global-route wires depends on where it is read. At the end of
+the stage's own session it gives setup +3.3 ps at SS and hold -137.6 ps at
+SS and -188.6 ps at FF, while a fresh session that reads the same database
+and guides gives setup +101.6 ps and hold -12.9 ps at SS and -20.8 ps at FF,
+with every worst hold path at a record store macro's inputs. The stage's
+session shows buffers of 8 fF with 150 ps of delay on repaired nets, so its
+figures are taken as an artefact of the incremental route and the stage
+repairs no hold. On the first pass's trial database, extraction after the
+router's pass 0 (26,843 violations left) gave hold of -33.0 ps at SS and
+-55.0 ps at FF, against -55.7 and -66.4 ps in that trial's own global-route
+session.
