@@ -30,19 +30,19 @@ filler_placement $fill_cells
 global_connect
 
 # detailed route
-# The first passes take most of the router's time on this block (about an hour
-# each on 10 threads), so the stage stops after pass 6 and writes its database.
-# The ECO stage's router then takes the remaining violations together with the
-# hold buffers, on the wires already laid.
+# Each of the router's first passes takes 40 to 70 minutes on 14 threads here,
+# so the stage writes its database after the first pass. The ECO stage's router
+# then repairs the violations left, together with the hold buffers, on the
+# wires already laid.
 set drc_report $::env(FLOW_BUILD)/reports/5_3_route_drc.rpt
 detailed_route -output_drc $drc_report \
-  -droute_end_iter 6 -verbose 1
+  -droute_end_iter 0 -verbose 1
 if {[check_antennas -report_file $::env(FLOW_BUILD)/reports/5_3_antennas.rpt]} {
   remove_fillers
   repair_antennas -iterations 5
   filler_placement $fill_cells
   detailed_route -output_drc $drc_report \
-    -droute_end_iter 6 -verbose 1
+    -droute_end_iter 0 -verbose 1
 }
 
 global_connect

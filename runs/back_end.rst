@@ -213,8 +213,8 @@ stage                  change                                              first
                                                                            route
 ``flow/grt.tcl``       adjustments 0.5 on M2, 0.4 on M3, 0.15 above       router's violations on
                                                                            M2 and M3
-``flow/route.tcl``     the router stops after pass 6, and the ECO stage   an hour a pass
-                       takes the rest
+``flow/route.tcl``     the router stops after its first pass, and the     an hour a pass
+                       ECO stage takes the rest
 ====================== =================================================== =======================
 
 Placement
