@@ -69,8 +69,11 @@ ci:
 # The project checks run even when sign-off fails, so both verdicts are kept.
 # They are called directly, not through a second make, so that make -n leaves
 # them alone.
+# The stage keys hold THREADS, so sign-off's own job count is kept apart from it.
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/chalcocite_vge || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/chalcocite_vge || status=1; \
 	$(FINAL_CHECKS) || status=1; \
 	exit $$status

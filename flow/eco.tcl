@@ -13,16 +13,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
 # Sign-off's own extraction is used when a run has left one (ECO_SPEF names its
-# parasitics folder), so that the round repairs what sign-off saw.
+# parasitics folder), so that the round repairs what sign-off saw. Otherwise the
+# route stage's extraction is read. An extraction in this session drops the
+# router's patches from the database that it writes: a database that passed
+# through that way showed 29,413 M2 minimum-area misses at sign-off, where the
+# router had reported 9.
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   foreach corner {ss ff} process {SS FF} {
     read_spef -corner $corner [glob $::env(ECO_SPEF)/*${process}*.spef]
   }
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(FLOW_BUILD)/5_4_eco_before.spef
-  read_spef $::env(FLOW_BUILD)/5_4_eco_before.spef
+  read_spef $::env(FLOW_BUILD)/5_3_route.spef
 }
 
 set report [open $::env(FLOW_BUILD)/reports/5_4_eco.rpt w]
