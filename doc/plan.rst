@@ -308,6 +308,23 @@ scan, 3,250 of them in collars, and 38,000 other cells at 0.10 um2) and
 starting utilization the core is about 38,400 um2, or 248 x 155 um at 1.6:1. The
 outline is set from the synthesized area and fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the first routed pass (``runs/back_end.rst``), and the
+outline with it. The synthesized netlist of ``COVER_ROWS`` = 2 at 54%
+utilization and 1.6:1 gives the outline below, which chip integration can
+take as final. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
+============ ======================= ==============
+outline      size                    area
+============ ======================= ==============
+die          282.798 x 178.200 um    50,394.6 um2
+core         278.478 x 173.880 um    48,421.8 um2
+core margin  2.16 um on every side
+============ ======================= ==============
+
 Port budgets
 ~~~~~~~~~~~~
 

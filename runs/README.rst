@@ -23,6 +23,7 @@ route-1  e190976  detailed route      n/a       n/a       n/a      n/a      3210
 place-4  3420cad  global placement    +65.8     0         +13.4    n/a      n/a   92,106 cells
 cts-4    3420cad  clock tree          +4.3      0         +7.5     n/a      n/a   98,576 cells
 grt-4    3420cad  global route        +101.6    0         -20.8    0        n/a   1,216,922 um
+route-2  b8408a8  detailed route      -5.8      -5.8      -130.2   n/a      28897 first pass only
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -35,4 +36,7 @@ own violation count. The second pass (``place-4`` onwards) is recorded there
 too. Its global-route figures are those of a fresh session on the stage's
 database and guides, since the stage's own session reads much worse
 (``back_end.rst``). The project's own checks and their bad inputs are in
-``own_checks.rst``. No run has reached a routed database yet.
+``own_checks.rst``. ``route-2`` is the first routed database, laid by the
+router's first pass only. The whole sign-off runs on it (``sign-off-1`` and
+``sign-off-2``) are in ``back_end.rst``, and ``signoff.csv`` holds the
+figures of ``sign-off-2``.

@@ -279,3 +279,116 @@ repairs no hold. On the first pass's trial database, extraction after the
 router's pass 0 (26,843 violations left) gave hold of -33.0 ps at SS and
 -55.0 ps at FF, against -55.7 and -66.4 ps in that trial's own global-route
 session.
+
+Detailed route
+--------------
+
+Run ``route-2`` (commit b8408a8, 14 threads, 3,110 s for the stage) fills
+every row and runs the router's first pass, which takes 42.5 minutes (peak
+38.3 GB) and leaves 28,897 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    194      0    422      0    138      0
+   EOL                  0      0   1055      0    174      0    234      0     38      0     41
+   Metal Spacing      138      0    558      0   1321      0    562      0    494      0    378
+   Recheck             14      0   4994      0   3245      0   1260      0    562      0    169
+   Short                0      1   1975     65    470     23    527     77    440     27    395
+   eolKeepOut           0      0   6690      0    668      0   1081      0    186      0    156
+   Total wire length = 997856 um, 1,100,134 vias
+
+An earlier run of the same stage, with the router to stop after pass 6, gave
+these same counts after pass 0 and reached 10% of its second pass after 5.3
+minutes. The second pass of ``route-1`` had slowed from 7 to 12 minutes for
+each tenth, so six passes would not have ended inside the session. That run
+was stopped, and the stage now ends after the first pass. M2 shorts fall from 3,057 (``route-1``) to 1,975, but the total barely
+moves (28,897 against 32,105), and M4 to M6 now carry more of them.
+
+The stage's extraction gives setup -5.8 ps at SS and hold -110.6 ps at SS
+and -130.2 ps at FF (TNS -16,032 ps). The worst hold paths are shift paths
+inside one sorter queue slot, whose leaf clock net reaches 482 ps of slew
+at six flops: its driver sits 28 um from its sinks, and the first pass routes
+it badly enough that the capture clock comes 157 ps late on that one net.
+The clock leaf nets of two sorter queue slots break the 320 ps slew limit.
+
+The final stage, with ``ECO_ROUNDS=0``, takes this database unchanged to
+``6_final.odb``, its DEF and a GDS, on which the whole sign-off run below
+was made.
+
+Whole sign-off, first run
+-------------------------
+
+``sign-off-1`` is ``make signoff`` (10 jobs, on the sources of commit
+b8408a8) on the final database above, streamed through the ECO stage with
+``ECO_ROUNDS=0``. It took 70 minutes,
+61 of them in the routing check, and its verdict is FAIL:
+
+=================================== =====================================================
+result                              checks
+=================================== =====================================================
+passed                              lock, design, size, bench, coverage, mutants,
+                                    gatesim, equiv, rtl, structure, crossings,
+                                    placement, macros, grid, sdc, constrained,
+                                    exceptions
+passed, but still on the pending    parasitics, corners, power (126.5 mW at TT on the
+list, so counted as failed          workload, 101.8 mW of it in the macros, an
+                                    estimate), ir (1.89% on VDD, 2.02% on VSS)
+open                                routing (0 opens, 2,735 shorts, 60,419 rule
+                                    markers), drc, lvs (1,497 shorts, 302 database
+                                    shapes missing from the GDS), slack, clocks,
+                                    electrical
+not applicable                      frozen, antenna, rebuilt, levels, faults; record
+                                    wrote its first rows
+=================================== =====================================================
+
+Of the routing check's markers, 29,413 are M2 minimum area, against 9
+minimum-area violations in the router's own report, and the DRC deck's
+largest count on its sampled windows is V1 enclosure by M2 (24,343). The ECO
+stage had extracted parasitics in its own session before writing its
+database, and that extraction drops the router's patches, so the final
+database lacked them (its DEF was 67 MB against 128 MB for the routed
+database's). The ECO stage now reads the route stage's extraction instead
+and writes the routed database unchanged, which the run below was made on.
+
+Timing agrees with the flow's own extraction: setup -5.8 ps at SS on one
+clock gate enable, hold -110.7 ps at SS and -132.6 ps at FF (644 endpoints
+at FF), clock slew up to 479 ps at TT on sorter queue leaf nets, and port
+skew of 100.7 ps at 33 of 446 port registers. 91,478 placed cells, 15,023
+um2 of cells, 57.6% utilization.
+
+Whole sign-off, second run
+--------------------------
+
+``sign-off-2`` is a whole ``signoff run --record`` (12 jobs) on the final
+database rebuilt by the ECO stage of commit 4a8fd17 with ``ECO_ROUNDS=0``,
+with the pending list cleared of the four checks that passed in
+``sign-off-1``. Its figures are in ``runs/signoff.csv``. The project's own
+checks ran alongside it on its SS parasitics (``final-checks-1`` in
+``own_checks.rst``), since ``make signoff`` would have run them only after
+the routing check.
+
+It took 55 minutes, most of it in the routing check, and its verdict is OPEN:
+every failing check is on the pending list.
+
+=================================== =====================================================
+result                              checks
+=================================== =====================================================
+passed                              lock, design, size, bench, coverage, mutants,
+                                    gatesim, equiv, rtl, structure, crossings,
+                                    placement, macros, grid, parasitics, corners,
+                                    power (126.5 mW at TT on the workload, 101.8 mW of
+                                    it in the macros, an estimate), ir (1.89% on VDD,
+                                    2.02% on VSS), sdc, constrained, exceptions, goals
+open                                routing (0 opens, 2,826 shorts, 17,036 rule
+                                    markers, 8,618 of them end-of-line keep-out), drc
+                                    (739 markers on 105 sampled windows, led by M4
+                                    bends and spacing), lvs (1,526 shorts), slack,
+                                    clocks, electrical
+not applicable                      frozen, antenna, rebuilt, levels, faults; record
+                                    wrote 15 figures
+=================================== =====================================================
+
+With the router's patches kept, the M2 minimum-area misses, the V1 enclosure
+markers and the shapes missing from the GDS of ``sign-off-1`` are gone.
+Timing is unchanged from ``sign-off-1``.

@@ -179,10 +179,33 @@ estimate, and the macro paths met the limit with propagated clocks.
 The whole run took 6 min 16 s, of which the two simulations took 154 s and
 179 s.
 
+Final database
+--------------
+
+``final-checks-1`` is ``make final-checks`` on the final database of
+``route-2`` (commit b8408a8, streamed through the ECO stage unchanged) with
+the SS parasitics that sign-off extracted in ``sign-off-2``. It took 17
+minutes and exits 2, because the insertion delay check fails:
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay 594.1 350 FAIL (first failing item: insertion_delay_flops_max_ps 594.1 350)
+   macro_paths 209.9 30 PASS
+   slvt_share 10.22 35.0 PASS
+   floorplan_utilization 0.540 0.54 PASS
+   floorplan_aspect 1.602 1.60 PASS
+
+The latest flop is in a sorter queue slot whose leaf clock net the router's
+first pass laid badly (``back_end.rst``). The macros' clock pins reach
+328.4 ps, within the limit, and 17 of the 52 macro lead items lie outside 50
+to 80 ps (36.4 to 107.8 ps). Macro paths have +209.9 ps of setup slack in and
++670.1 ps out. The SLVT share leaves out the fill and decap cells of the
+final database, as the script states in its log.
+
 Not run
 -------
 
-No final database exists yet, so ``make final-checks`` and ``make signoff``
-were not run, and no check has read parasitics extracted by sign-off. The SLVT
-count on a database with fill and decap cells, the scan shift on a cut chain
-and the floorplan check on a routed database have not been run.
+``make bad-inputs`` was not rerun on the databases of the second pass.
