@@ -1,11 +1,12 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts grt route eco final
+.PHONY: cts grt route eco eco2 final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 grt: $(FLOW_BUILD)/5_2_grt.odb
 route: $(FLOW_BUILD)/5_3_route.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
+eco2: $(FLOW_BUILD)/5_5_eco2.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
@@ -35,24 +36,52 @@ $(FLOW_BUILD)/5_3_route.odb: private OPENROAD = openroad -no_init -no_splash -ex
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
-# A round on the routed database. ECO_SPEF names a sign-off run's parasitics
-# folder, and without it the round extracts its own.
+# Two ECO rounds on the routed database, one script (flow/eco.tcl) with the
+# settings of each round below. ECO_SPEF names a sign-off run's parasitics
+# folder for the first round; without it, each round reads its input's own
+# extraction.
 ECO_SPEF ?=
 export ECO_SPEF
-# ECO_ROUNDS = 0 passes the routed database through unchanged.
-ECO_ROUNDS ?= 1
+# ECO_ROUNDS = 0 passes the routed database through both stages unchanged, and
+# 1 passes the first round's database through the second.
+ECO_ROUNDS ?= 2
 export ECO_ROUNDS
+
+# round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
+# route stage's extraction
+ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
+# round 2, on the first round's extraction (reasons in runs/back_end.rst, fifth
+# pass): the clock gates whose register clock pins read over 65 ps at SS (the
+# pins over sign-off's 60 ps at TT read 76 to 84 ps there) take the strongest
+# gate; slew is repaired to 280 ps, since the first round's reroute left 11
+# pins at SS over 320 ps; hold keeps a margin of ECO2_HOLD_MARGIN, since 5 ps
+# left -0.96 ps at FF at sign-off; and the nets on cells beside new ones are
+# rerouted as well, since without that the router stopped on DRT-1231.
+ECO2_HOLD_MARGIN ?= 8
+ECO2 := ROUND=2 IN=5_4_eco OUT=5_5_eco2 HOLD_MARGIN=$(ECO2_HOLD_MARGIN) MAX_SLEW=280 GATE_SLEW=65 NEIGHBOURS=1
+
+eco_env = $(foreach setting,$(filter-out IN=%,$(1)),ECO_$(setting)) ECO_IN=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).odb \
+	ECO_IN_SPEF=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).spef ECO_IN_DRC=$(FLOW_BUILD)/reports/$(call eco_get,IN,$(1))_drc.rpt \
+	ECO_LOG=$(FLOW_BUILD)/logs/$(2).log
+eco_get = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
 
 $(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc \
 		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_SPEF) $(ECO_ROUNDS))
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_SPEF) $(ECO_ROUNDS) $(ECO1))
 
-$(FLOW_BUILD)/5_4_eco.odb: private OPENROAD = openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_4_eco.odb: private OPENROAD = env $(call eco_env,$(ECO1),eco) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/keys/eco
 	$(call run_stage,eco,flow/eco.tcl)
 
+$(FLOW_BUILD)/keys/eco2: $(FLOW_BUILD)/5_4_eco.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_ROUNDS) $(ECO2))
+
+$(FLOW_BUILD)/5_5_eco2.odb: private OPENROAD = env $(call eco_env,$(ECO2),eco2) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/keys/eco2
+	$(call run_stage,eco2,flow/eco.tcl)
+
 # final database, DEF and GDS
-$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_5_eco2.odb flow/final.tcl flow/settings.tcl FORCE
 	$(call KEY)
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final

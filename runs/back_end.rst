@@ -621,7 +621,7 @@ the three open sign-off checks:
 - hold: the worst FF endpoint reads -1.5 ps against the first round's 5 ps
   margin.
 
-The trial ``scripts/trials/eco2.tcl`` (14 threads) ran a second round on that
+The trial ``scripts/trials/eco2.tcl`` (14 threads; removed once the round became the stage ``eco2``) ran a second round on that
 database: clock gates over 65 ps at SS to ``ICGx8DC_ASAP7_75t_SL``, slew
 repaired to 280 ps (139 nets, 146 buffers), hold with a 10 ps margin (1,057
 endpoints, 1,053 buffers). The router stopped at 90% of its first pass with

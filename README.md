@@ -78,10 +78,12 @@ clock slew (5 pins), slew at SS (11 pins), the insertion delay (365.2 ps
 against 350 ps, the third tree built to the budget in `doc/plan.rst`), the
 BIST worst case (6,206 cycles, the RTL fix kept as
 `tests/fixes/bist_preempt.patch`), and the insertion delay check's good
-input in `make bad-inputs`. A second ECO round for the first three
-(`scripts/trials/eco2.tcl`: stronger clock gates on leaf nets over 65 ps at
-SS, slew repaired to 280 ps, hold margin 10 ps) stopped in the router on
-DRT-1231 (a pin without an access point), so it is not a flow stage yet
+input in `make bad-inputs`. The second ECO round for the first three
+is now the flow stage `make eco2` (flow/eco.tcl, second round: stronger clock
+gates on leaf nets over 65 ps at SS, slew repaired to 280 ps, hold margin
+8 ps, and the nets on cells beside new ones rerouted against DRT-1231); its
+trial as a separate script stopped in the router on DRT-1231 and has not yet
+given a database
 (`runs/back_end.rst`, Fourth pass). CI took 2,412 s (40 minutes) in a dry
 run of commit 16765c1 in a fresh clone with an empty HOME, on a machine that
 the flow's own runs shared, so its figure against the 20-minute aim is not
@@ -110,7 +112,7 @@ The test command, which `.ci/run` calls:
 | `make bist-worst` | BIST time in the worst order (review case S6, fails on this RTL) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
 | `make timing`, `check-floorplan`, `check-constraints`, `early` | placed timing, floorplan targets, constraint checks, `signoff --early` |
-| `make cts`, `grt`, `route`, `eco`, `final` | back-end stages; `ECO_ROUNDS=0` passes the routed database through the ECO stage |
+| `make cts`, `grt`, `route`, `eco`, `eco2`, `final` | back-end stages; `eco` and `eco2` are the two ECO rounds, and `ECO_ROUNDS=0` (or 1) passes the routed database through both (or the second) unchanged |
 | `make final-image`, `make clock-image`, `make power-sources` | pictures of the final layout (cells, clock wires over the cells); the IR drop feed points in `signoff/power_sources.toml` |
 | `make scan-def` | scan description of the final database, `build/scan_def/chalcocite_vge.scandef` |
 | `make final-checks` | the project's own checks on the final database |
