@@ -1,12 +1,13 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts grt route eco eco2 final
+.PHONY: cts grt route eco eco2 eco3 final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 grt: $(FLOW_BUILD)/5_2_grt.odb
 route: $(FLOW_BUILD)/5_3_route.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
 eco2: $(FLOW_BUILD)/5_5_eco2.odb
+eco3: $(FLOW_BUILD)/5_6_eco3.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
@@ -36,15 +37,15 @@ $(FLOW_BUILD)/5_3_route.odb: private OPENROAD = openroad -no_init -no_splash -ex
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
-# Two ECO rounds on the routed database, one script (flow/eco.tcl) with the
+# Three ECO rounds on the routed database, one script (flow/eco.tcl) with the
 # settings of each round below. ECO_SPEF names a sign-off run's parasitics
 # folder for the first round; without it, each round reads its input's own
 # extraction.
 ECO_SPEF ?=
 export ECO_SPEF
-# ECO_ROUNDS = 0 passes the routed database through both stages unchanged, and
-# 1 passes the first round's database through the second.
-ECO_ROUNDS ?= 2
+# ECO_ROUNDS = N passes the database of round N through the later rounds
+# unchanged (0: the routed database through all three).
+ECO_ROUNDS ?= 3
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
@@ -60,28 +61,45 @@ ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIG
 ECO2_HOLD_MARGIN ?= 8
 ECO2 := ROUND=2 IN=5_4_eco OUT=5_5_eco2 HOLD_MARGIN=$(ECO2_HOLD_MARGIN) MAX_SLEW=280 GATE_SLEW=65 NEIGHBOURS=1
 
+# round 3, on the second round's extraction: hold with a 6 ps margin and no
+# other change. The second round's reroute of the nets beside its new cells
+# took clock nets as well, which moved arrivals and left one scan shift
+# endpoint at -0.8 ps at FF; 4 endpoints read under 6 ps. Only the new cells'
+# nets are rerouted, and the router's retry serves if a neighbour's pin loses
+# its access point.
+ECO3 := ROUND=3 IN=5_5_eco2 OUT=5_6_eco3 HOLD_MARGIN=6 MAX_SLEW=280 GATE_SLEW= NEIGHBOURS=0
+
 eco_env = $(foreach setting,$(filter-out IN=%,$(1)),ECO_$(setting)) ECO_IN=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).odb \
 	ECO_IN_SPEF=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).spef ECO_IN_DRC=$(FLOW_BUILD)/reports/$(call eco_get,IN,$(1))_drc.rpt \
 	ECO_LOG=$(FLOW_BUILD)/logs/$(2).log
 eco_get = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
+# A round's result depends on ECO_ROUNDS only up to its own number.
+eco_rounds_upto = $(shell echo $$(( $(ECO_ROUNDS) < $(1) ? $(ECO_ROUNDS) : $(1) )))
 
 $(FLOW_BUILD)/keys/eco: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc \
 		$(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef)) FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_SPEF) $(ECO_ROUNDS) $(ECO1))
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_SPEF) $(call eco_rounds_upto,1) $(ECO1))
 
 $(FLOW_BUILD)/5_4_eco.odb: private OPENROAD = env $(call eco_env,$(ECO1),eco) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/keys/eco
 	$(call run_stage,eco,flow/eco.tcl)
 
 $(FLOW_BUILD)/keys/eco2: $(FLOW_BUILD)/5_4_eco.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
-	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(ECO_ROUNDS) $(ECO2))
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,2) $(ECO2))
 
 $(FLOW_BUILD)/5_5_eco2.odb: private OPENROAD = env $(call eco_env,$(ECO2),eco2) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/keys/eco2
 	$(call run_stage,eco2,flow/eco.tcl)
 
+$(FLOW_BUILD)/keys/eco3: $(FLOW_BUILD)/5_5_eco2.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,3) $(ECO3))
+
+$(FLOW_BUILD)/5_6_eco3.odb: private OPENROAD = env $(call eco_env,$(ECO3),eco3) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_6_eco3.odb: $(FLOW_BUILD)/keys/eco3
+	$(call run_stage,eco3,flow/eco.tcl)
+
 # final database, DEF and GDS
-$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_5_eco2.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_6_eco3.odb flow/final.tcl flow/settings.tcl FORCE
 	$(call KEY)
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final
