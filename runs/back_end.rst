@@ -629,3 +629,98 @@ endpoints, 1,053 buffers). The router stopped at 90% of its first pass with
 on a net that the round had not marked for rerouting, so the trial wrote no
 database. The next try removes the wires of such nets as well, as the
 router's error names them, before it becomes a flow stage.
+
+Fifth pass
+----------
+
+The machine was replaced again, and ``make eco`` rebuilt every database from
+the committed sources (commit 0177db5, 6 threads to global route, 14 for the
+router): synth 266 s, place 1,133 s, cts 603 s, grt 950 s, route 2,950 s
+with no router violation, and the first ECO round 1,709 s. The first round's
+report is ``eco-1``'s figure for figure (after: setup +2.6 ps at SS, hold
++26.0 ps at SS and -1.5 ps at FF).
+
+Readings on the first round's database and extraction (OpenSTA in OpenROAD,
+flow SDC), which set the second round:
+
+- hold at FF: 2 endpoints under 2 ps, 7 under 4 ps, 114 under 6 ps, 451
+  under 8 ps and 1,054 under 10 ps. The endpoint that missed at sign-off-3
+  (``g_queue[2]`` slot 2, ``slot_word[32]`` to the scan input of
+  ``slot_word[38]``) reads +0.1 ps here against -0.96 ps at sign-off, so the
+  flow reads about 1 ps kinder than sign-off on these paths. An 8 ps margin
+  covers that and what a reroute moves, at 451 endpoints in place of the
+  trial's 1,057 at 10 ps.
+- clock slew at TT (the kit's TT libraries on the same extraction): the five
+  register clock pins of ``g_queue[2]`` slot 1 read 71.5, 71.2, 71.1, 71.0
+  and 63.0 ps, which are sign-off-3's figures for the same pins, so this
+  reading stands in for sign-off's. The clock gates' own CLK pins read up to
+  110.3 ps (``u_record_store.u_mem_03`` clones), and sign-off-3 listed none of
+  them; its clock slew item counts register clock pins.
+
+Second ECO round
+~~~~~~~~~~~~~~~~
+
+The trial script became the flow stage ``eco2`` (``flow/eco.tcl`` with the
+second round's settings in ``flow/backend.mk``). Besides the nets of new,
+resized and moved cells, it reroutes every net on a cell that abuts one of
+them in its row, since the trial's router had stopped on DRT-1231 at a pin
+of such a neighbour. Should the router still stop so, the stage reads the pin
+from its log, removes the wires round it and routes again.
+
+Run ``eco2-1`` (14 threads, 2,087 s) on the first round's database:
+
+- clock gates over 65 ps at SS to ``ICGx8DC_ASAP7_75t_SL``, each read on the
+  same wires before and after the swap:
+
+  ================================================ ========= =========
+  clock gate clone                                 ICGx5     ICGx8DC
+  ================================================ ========= =========
+  ``u_sorter.g_queue[2]...g_slot[1]...clone_2``    83.6 ps   68.9 ps
+  ``u_binner.u_clip.u_gate_numerator...clone_5``   71.9 ps   56.2 ps
+  ``u_binner.u_clip.u_gate_issue...clone_2``       69.5 ps   48.7 ps
+  ``u_sorter.g_queue[1]...g_slot[0]...clone_1``    65.5 ps   49.6 ps
+  ================================================ ========= =========
+
+- slew to 280 ps: 146 buffers on 139 nets; hold with an 8 ps margin: 448
+  buffers for 453 endpoints; no setup endpoint to repair;
+- 599 new, resized or moved cells, 548 cells beside them, 2,520 nets
+  rerouted; the router's first pass left 7,802 violations and its seventh
+  none, in 23.5 minutes (peak 22.1 GB), with no DRT-1231.
+
+.. code-block:: text
+
+   before, ss: setup WNS 2.6 TNS 0.0, hold WNS 26.0 TNS 0.0
+   before, ff: setup WNS 281.9 TNS 0.0, hold WNS -1.5 TNS -1.5
+   after, ss: setup WNS 3.9 TNS 0.0, hold WNS 27.0 TNS 0.0
+   after, ff: setup WNS 281.9 TNS 0.0, hold WNS -0.8 TNS -0.8
+
+At TT on its extraction the worst register clock pin reads 55.3 ps
+(``u_binner.u_clip.issue_x_span[16]``), and the pins of ``g_queue[2]`` slot 1
+no longer appear among those over 54.7 ps. The FF hold miss is one scan shift
+endpoint, ``u_record_store.u_mem_12.func_addr[7]`` (scan input, from
+``u_run_former.fill_data[27]``): the round had repaired it to its 8 ps
+margin, and the reroute of the neighbours' nets, clock nets among them, moved
+the capture clock by about 9 ps. Four FF endpoints read under 6 ps.
+
+Third ECO round
+~~~~~~~~~~~~~~~
+
+The stage ``eco3`` repairs hold with a 6 ps margin on the second round's
+extraction and reroutes only the nets of its new cells, so that no clock net
+moves; the router's retry covers a neighbour that loses its pin access.
+
+Run ``eco3-1`` (14 threads, 1,643 s) on the second round's database repairs
+16 slew misses against 280 ps that the second round's reroute had left (5
+buffers) and 4 hold endpoints (4 buffers): 9 new or moved cells and 17 nets
+rerouted. The router's first pass left 97 violations and its last none, in
+16.4 minutes, again with no DRT-1231.
+
+.. code-block:: text
+
+   before, ss: setup WNS 3.9 TNS 0.0, hold WNS 27.0 TNS 0.0
+   before, ff: setup WNS 281.9 TNS 0.0, hold WNS -0.8 TNS -0.8
+   after, ss: setup WNS 3.9 TNS 0.0, hold WNS 27.0 TNS 0.0
+   after, ff: setup WNS 281.9 TNS 0.0, hold WNS 6.1 TNS 0.0
+
+The router needs most of a round's time even for 17 nets, since its first
+pass visits the whole block.
