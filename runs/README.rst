@@ -28,6 +28,8 @@ cts-7    86ba9ff  clock tree          +9.7      0         +6.0     n/a      n/a 
 grt-6    86ba9ff  global route        +80.0     0         -43.3    0        n/a   1,166,254 um
 route-3  86ba9ff  detailed route      -7.9      -7.9      -24.7    n/a      0     973,737 um, 44.8 min
 eco-1    e394c23  ECO round           +2.6      0         -1.5     n/a      0     649 hold buffers
+eco2-1   0177db5  second ECO round    +3.9      0         -0.8     n/a      0     448 hold buffers, 4 gates
+eco3-1   4225de3  third ECO round     +3.9      0         +6.1     n/a      0     4 hold buffers
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -47,3 +49,8 @@ figures of ``sign-off-2``.
 
 The third pass (``cts-7`` onwards, again on ``place-4``) splits the clock
 gates and moves fill after routing (``back_end.rst``, Third back-end pass).
+
+The fifth pass (``eco2-1`` and ``eco3-1``) adds two ECO rounds to a rebuild
+of ``route-3`` with ``eco-1`` whose reports equal the originals figure for
+figure (``back_end.rst``, Fifth pass); hold there is the worse of SS and FF
+on each round's own extraction.
