@@ -724,3 +724,39 @@ rerouted. The router's first pass left 97 violations and its last none, in
 
 The router needs most of a round's time even for 17 nets, since its first
 pass visits the whole block.
+
+Sign-off of the fifth pass
+--------------------------
+
+``sign-off-4`` is ``make signoff`` (``signoff run --record``, 12 jobs, 2,343 s
+to its last check) on the final database of ``route-3`` with the rounds
+``eco-1``, ``eco2-1`` and ``eco3-1``, the sources of commit c671ecb and the
+views committed there. Its verdict is ``SIGNOFF OPEN``: 29 checks pass, and the
+one open check, ``electrical``, is the row of ``signoff/pending``.
+
+- slack, all three modes: setup +3.9 ps at SS (``u_binner.u_walk.out_head``
+  to the enable of ``u_run_former.g_entry[6]``'s clock gate), hold +1.1 ps at
+  FF (``g_queue[2]`` slot 3, ``slot_word[44]`` to the scan input of
+  ``slot_word[45]``), +13.7 ps at TT and +27.0 ps at SS;
+- clocks: clock slew 55.3 ps at TT at worst
+  (``u_binner.u_clip.issue_x_span[16]``), 0 of 19,202 pins over 60 ps; port
+  register skew 23.9 ps at SS, 0 of 446 port registers over 50 ps;
+- electrical: 3 pins at SS over 320 ps in every mode, worst ``place11342/A``
+  369.6 ps and ``_093353_/A`` 369.4 ps, the flow's own reading to the tenth;
+  at TT the worst is 313.1 ps and at FF 299.8 ps, both inside the limit; no
+  capacitance miss;
+- routing (0 opens, shorts and rule violations, 969,020 um), LVS (0 shorts, 0
+  opens), DRC (0 judged markers on 105 sampled windows), IR drop 1.90% VDD
+  and 2.03% VSS (estimate), power 131.0 mW at TT (estimate), mutants 27 of 30
+  and 17 of 20, faults 15 of 15, rebuilt 7 of 7, and the other checks pass.
+
+The three slew pins hang on two nets of the write data from
+``u_run_former.fill_data[30]`` and ``fill_data[38]`` to the record store
+(``net11343`` and ``net11300``): each is a ``BUFx2`` that drives about
+76 um of wire (36 fF) to loads at the far end. The driver's output reads
+189 ps and the far pins 370 ps at SS, so the wire itself makes most of the
+slew. Three ECO rounds ran ``repair_design`` against 280 ps and left these
+nets alone. The likely cause, not yet checked, is that it judges them on
+estimated wires, since each round runs it after ``global_route
+-start_incremental``. The fix to try is a buffer near the middle of each net,
+placed from the extracted reading, in a fourth round; it has not been run.
