@@ -230,3 +230,30 @@ The insertion delay check fails on the clock tree database itself, at
 375.2 ps against 350 ps, so its pass side is still not shown. The scan shift
 simulation reads the scan description and takes 10 to 13 minutes a run,
 against about 150 s before, since it now follows every flop of every chain.
+
+Fifth pass
+----------
+
+``final-checks-3`` is the own-check part of ``make signoff`` on the final
+database of the fifth pass (``route-3`` with ``eco-1``, ``eco2-1`` and
+``eco3-1``) with ``sign-off-4``'s SS parasitics, sources of commit c671ecb:
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay 364.4 350 FAIL (first failing item: insertion_delay_flops_max_ps 364.4 350)
+   macro_paths 198.4 30 PASS
+   slvt_share 11.59 35.0 PASS
+   floorplan_utilization 0.540 0.54 PASS
+   floorplan_aspect 1.602 1.60 PASS
+
+The latest flop is ``u_strip_fifo.u_mem_20.rdata[31]`` at 364.4 ps, and the
+latest macro clock pin 311.6 ps (``u_record_store.u_mem_15``). 25 of the 52
+macro lead items lie outside 50 to 80 ps (-3.2 to 131.8 ps), so the
+insertion delay check fails on them as well. Macro paths have +198.4 ps of
+setup slack in and +673.3 ps out (estimate). ``make bad-inputs`` was not
+rerun on this pass; its databases (``4_place.odb`` and ``5_1_cts.odb``) were
+rebuilt from the same sources as the third pass's, and were not compared
+with them.

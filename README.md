@@ -10,54 +10,55 @@ and full scan.
 
 ![routed design with its clock tree](runs/images/final_clock.png)
 
-The picture is the final database of the third pass (`route-3` with the ECO
-round `eco-1`, sources of commit 8e8804e), drawn by `make clock-image`: the
-clock wires over the placed cells, the 16 record-store macros in a north and a
-south row, the segment FIFO macros on the west edge and the strip FIFO macros
-on the east edge, and the logic in the band between them.
+The picture is the final database of the fifth pass (`route-3` with the ECO
+rounds `eco-1`, `eco2-1` and `eco3-1`, sources of commit c671ecb), drawn by
+`make clock-image`: the clock wires over the placed cells, the 16
+record-store macros in a north and a south row, the segment FIFO macros on
+the west edge and the strip FIFO macros on the east edge, and the logic in
+the band between them.
 
-**Status: routed clean, not signed off. RTL freeze is declared.** The whole
-`signoff run` on the third pass (`sign-off-3`, sources of commit 8e8804e) ends
-`SIGNOFF FAIL` on three open checks, each a row of `signoff/pending`: one
-hold endpoint 0.96 ps short at FF, clock slew 71.5 ps at TT on 5 clock pins,
-and 11 pins at SS over the 320 ps slew limit. Its pending list still named
-`lvs`, `drc` and `routing`, which pass, so their rows are gone. The own
-insertion delay check misses by 15.2 ps. Release 1.0 has not been made. The
-databases were rebuilt from the committed sources in a later session, and
-the ECO stage's report came out the same figure for figure; the signoff run
-was not repeated on that rebuild.
+**Status: routed clean, not signed off; one sign-off check open. RTL freeze
+is declared.** The whole `signoff run` on the fifth pass (`sign-off-4`,
+`make signoff` on the sources of commit c671ecb) ends `SIGNOFF OPEN`: 29
+checks pass, setup and hold among them in all three modes at every corner,
+and the one open check is `electrical`, 3 pins at SS over the 320 ps slew
+limit (worst 369.6 ps), a row of `signoff/pending`. The own insertion delay
+check misses its 350 ps limit (364.4 ps at the latest flop, `final-checks-3`). Release 1.0 has not been made.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| strip throughput (`bench_strip_cycles`) | at most 4,096 cycles | 3,635 | `sign-off-3` |
-| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,573 on the bench; 6,206 in the worst order (case `bist_late`, missed) | `sign-off-3`; `make bist-worst` |
+| strip throughput (`bench_strip_cycles`) | at most 4,096 cycles | 3,635 | `sign-off-4` |
+| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,573 on the bench; 6,206 in the worst order (case `bist_late`, missed) | `sign-off-4`; `make bist-worst` |
 | BIST reports failing macro and address | macro, address, element | inverted bit and coupling fault reported | bench `test=bist_fault` (two runs) |
-| testbench, coverage, mutants | every run passes, 90% lines and branches | pass (mutant counts in `build/signoff`, not copied here) | `sign-off-3` |
-| review cases as planted faults | each caught | 15 of 15 | `sign-off-3` |
-| gate-level simulation, equivalence, RTL match | pass | pass on the final netlist | `sign-off-3` |
-| cells | at most 150,000 synthesized (limit `cells` 100,000) | 83,953 synthesized (plan estimate 50,000) | `sign-off-3` |
-| setup at SS | not negative | +2.6 ps | `sign-off-3` |
-| hold at SS and FF | not negative | -0.96 ps at FF on 1 of 41,135 endpoints (missed) | `sign-off-3` |
-| detailed route | no violation | 0 after the router's passes (`route-3`), 0 after the ECO round (`eco-1`) | `route-3`, `eco-1` |
-| routing, DRC, LVS at sign-off | clean | clean | `sign-off-3` |
-| clock slew | at most 60 ps at TT | 71.5 ps on 5 of 19,202 clock pins (missed) | `sign-off-3` |
-| slew at SS | at most 320 ps | 375.4 ps on the worst of 11 pins (missed) | `sign-off-3` |
-| power | (reported) | 131.0 mW at TT on the workload (estimate) | `sign-off-3` |
-| static IR drop | at most 3% per rail | passes (estimate) | `sign-off-3` |
-| floorplan | 54% at 1.6:1 | 0.540 utilization, aspect 1.602 | `final-checks-2` |
-| scan chains | 8, balanced within 5% | 0.04% imbalance, shift simulation passes on all 8 chains | `final-checks-2` |
-| `scan_out` after reset | never unknown | 0 unknown cycles | `final-checks-2` |
-| SLVT share | at most 35% of cells | 11.55% | `final-checks-2` |
-| insertion delay | at most 350 ps | 365.2 ps at the latest flop (missed) | `final-checks-2` |
-| macro path setup | at least +30 ps | +195.6 ps (estimate) | `final-checks-2` |
-| SIGNOFF PASS | every level | open | `sign-off-3` |
+| testbench, coverage | every run passes, 90% lines and branches | pass; 99.56% lines, 98.75% branches | `sign-off-4` |
+| mutants | at least 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | `sign-off-4` |
+| review cases as planted faults | each caught | 15 of 15 | `sign-off-4` |
+| gate-level simulation, equivalence, RTL match | pass | pass on the synthesized and the final netlist | `sign-off-4` |
+| cells | at most 150,000 synthesized (limit `cells` 100,000) | 83,953 synthesized (plan estimate 50,000) | `sign-off-4` |
+| setup | not negative at SS, TT, FF | +3.9 ps at SS | `sign-off-4` |
+| hold | not negative at SS, TT, FF | +1.1 ps at FF | `sign-off-4` |
+| detailed route | no violation | 0 after the router's passes (`route-3`) and after each ECO round | `route-3`, `eco-1`, `eco2-1`, `eco3-1` |
+| routing, DRC, LVS at sign-off | clean | clean | `sign-off-4` |
+| clock slew | at most 60 ps at TT | 55.3 ps at worst, 0 of 19,202 pins over | `sign-off-4` |
+| port register skew | within 50 ps of the mean | 23.9 ps at SS | `sign-off-4` |
+| slew at SS | at most 320 ps | 369.6 ps on the worst of 3 pins (missed) | `sign-off-4` |
+| power | (reported) | 131.0 mW at TT on the workload (estimate) | `sign-off-4` |
+| static IR drop | at most 3% per rail | 1.90% VDD, 2.03% VSS (estimate) | `sign-off-4` |
+| floorplan | 54% at 1.6:1 | 0.540 utilization, aspect 1.602 | `final-checks-3` |
+| scan chains | 8, balanced within 5% | 0.04% imbalance, shift simulation passes on all 8 chains | `final-checks-3` |
+| `scan_out` after reset | never unknown | 0 unknown cycles | `final-checks-3` |
+| SLVT share | at most 35% of cells | 11.59% | `final-checks-3` |
+| insertion delay | at most 350 ps | 364.4 ps at the latest flop (missed), 311.6 ps at the latest macro; 25 of 52 macro lead items outside 50 to 80 ps (missed) | `final-checks-3` |
+| macro path setup | at least +30 ps | +198.4 ps in, +673.3 ps out (estimate) | `final-checks-3` |
+| SIGNOFF PASS | every level | open (`electrical`) | `sign-off-4` |
 
 Figures that rest on the macros' typical-only timing views are estimates.
-`sign-off-3` is a whole `signoff run --record` (12 jobs) whose figures are
-in `runs/signoff.csv`; `final-checks-2` is `make final-checks` with its SS
-parasitics. The back-end runs are in `runs/back_end.rst`, the own checks and
-their bad inputs in `runs/own_checks.rst`, the hand-off views in
-`runs/handoff.rst`.
+`sign-off-4` is a whole `signoff run --record` (12 jobs) whose figures are
+in `runs/signoff.csv`; `final-checks-3` is `make final-checks` on the same
+database with its SS parasitics, run by the same `make signoff`. The
+back-end runs are in `runs/back_end.rst` (Fifth pass, and Sign-off of the
+fifth pass), the own checks and their bad inputs in `runs/own_checks.rst`,
+the hand-off views in `runs/handoff.rst`.
 
 ## Closed and open
 
@@ -65,29 +66,24 @@ Closed: the specification (`doc/`), the reference model, the RTL, the
 testbench, coverage, mutants and the review cases as planted faults,
 constraints for all three modes, synthesis, floorplan, power grid, scan,
 placement, a clock tree of split clock gates, global and detailed routing
-without a violation, an ECO round, the GDS, the hand-off views (`make
-handoff`, committed LEF and Liberty in `views/`), the scan description
-(`make scan-def`) and the test protocol (`doc/test.rst`), and these sign-off
-checks: lock, rebuilt, size, design, structure, bench, coverage, crossings,
-equiv, mutants, gatesim, grid, macros, placement, power, parasitics,
-corners, rtl, exceptions, constrained, sdc, ir, goals, faults, routing, drc
-and lvs.
+without a violation, three ECO rounds (`make eco`, `eco2`, `eco3`, one
+script), the GDS, the hand-off views (`make handoff`, committed LEF and
+Liberty in `views/`), the scan description (`make scan-def`) and the test
+protocol (`doc/test.rst`), and these sign-off checks: lock, rebuilt, size,
+design, structure, bench, coverage, crossings, equiv, mutants, gatesim, grid,
+macros, placement, power, parasitics, corners, rtl, exceptions, constrained,
+sdc, ir, goals, faults, routing, drc, lvs, slack and clocks.
 
-Open, each a row of `signoff/pending`: hold (one endpoint, -0.96 ps at FF),
-clock slew (5 pins), slew at SS (11 pins), the insertion delay (365.2 ps
-against 350 ps, the third tree built to the budget in `doc/plan.rst`), the
-BIST worst case (6,206 cycles, the RTL fix kept as
-`tests/fixes/bist_preempt.patch`), and the insertion delay check's good
-input in `make bad-inputs`. The second ECO round for the first three
-is now the flow stage `make eco2` (flow/eco.tcl, second round: stronger clock
-gates on leaf nets over 65 ps at SS, slew repaired to 280 ps, hold margin
-8 ps, and the nets on cells beside new ones rerouted against DRT-1231); its
-trial as a separate script stopped in the router on DRT-1231 and has not yet
-given a database
-(`runs/back_end.rst`, Fourth pass). CI took 2,412 s (40 minutes) in a dry
-run of commit 16765c1 in a fresh clone with an empty HOME, on a machine that
-the flow's own runs shared, so its figure against the 20-minute aim is not
-clean. Release 1.0 is not made.
+Open, each a row of `signoff/pending`: slew at SS (3 pins on two long write
+data nets to the record store; a mid-net buffer in a fourth ECO round is the
+fix to try, not yet run), the insertion delay (364.4 ps at the latest flop, and 25 of 52 macro lead
+items outside 50 to 80 ps, after three tree builds to the budget in
+`doc/plan.rst`), the BIST worst case (6,206 cycles,
+the RTL fix kept as `tests/fixes/bist_preempt.patch`), and the insertion
+delay check's good input in `make bad-inputs`. CI took 2,412 s (40 minutes)
+in a dry run of commit 16765c1 in a fresh clone with an empty HOME, on a
+machine that the flow's own runs shared, so its figure against the
+20-minute aim is not clean. Release 1.0 is not made.
 
 ## Tools
 
