@@ -219,3 +219,26 @@ netlist with the written SPEF and SDC gives:
 The whole sign-off run ``sign-off-3`` passes ``rebuilt`` (7 of 7) on these
 views. The 16 tree buffers without a load of ``handoff-1`` belonged to the
 second pass's tree and are gone.
+
+handoff-3
+---------
+
+``make views`` (8 jobs, 1,377 s of sessions) on the final database of the
+fifth pass (``route-3`` with ``eco-1``, ``eco2-1`` and ``eco3-1``) wrote the
+views stamped 4225de3, committed in c671ecb. Every read-back passes (LEF,
+six Liberty views, flat), and the flat read-back gives:
+
+.. code-block:: text
+
+   netlist build/handoff/chalcocite_vge.v: 94465 instances, 95930 nets
+   drivers without parasitics: 1 without loads (seg_data[124]), 0 with loads, 0 partly annotated
+   worst slack max 3.9
+   worst slack min 27.0
+   FLAT PASS
+
+``sign-off-4`` passes ``rebuilt`` (7 of 7) on these views. A first ``make
+-j8 final views`` wrote its views from the previous final database while the
+final stage was still running, since the hand-off takes the final database
+as it stands and make does not order it after the final stage; those views
+were not committed, and ``make views`` was run again once the final stage
+had ended. ``make signoff`` runs ``final`` before ``handoff`` in order.
