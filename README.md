@@ -108,7 +108,7 @@ The test command, which `.ci/run` calls:
 | `make bist-worst` | BIST time in the worst order (review case S6, fails on this RTL) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
 | `make timing`, `check-floorplan`, `check-constraints`, `early` | placed timing, floorplan targets, constraint checks, `signoff --early` |
-| `make cts`, `grt`, `route`, `eco`, `eco2`, `final` | back-end stages; `eco` and `eco2` are the two ECO rounds, and `ECO_ROUNDS=0` (or 1) passes the routed database through both (or the second) unchanged |
+| `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `final` | back-end stages; `eco`, `eco2` and `eco3` are the three ECO rounds (one script, `flow/eco.tcl`, with each round's settings in `flow/backend.mk`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
 | `make final-image`, `make clock-image`, `make power-sources` | pictures of the final layout (cells, clock wires over the cells); the IR drop feed points in `signoff/power_sources.toml` |
 | `make scan-def` | scan description of the final database, `build/scan_def/chalcocite_vge.scandef` |
 | `make final-checks` | the project's own checks on the final database |
