@@ -6,13 +6,15 @@ Chalcocite-VGE (``chalcocite_vge``) is one flat hard block with one clock,
 and the layer compositor, which faces its east edge. Its ports, packets, beats
 and reset behaviour are specified in ``interface.rst``.
 
-The figures below come from the final database of run ``route-2`` (commit
-b8408a8), taken through the ECO stage of commit 4a8fd17 with ``ECO_ROUNDS=0``,
-and from the runs made on it: the whole sign-off run ``sign-off-2`` and the
-project's checks ``final-checks-1``. The routes of that database are the
-router's first pass only, and the block is not signed off. The open items are
-listed at the end. Figures that rest on the SRAM macros' typical-only timing
-views are marked as estimates.
+The figures below come from the final database of the fifth back-end pass,
+which is the detailed route ``route-3`` with the ECO rounds ``eco-1``,
+``eco2-1`` and ``eco3-1``. The hand-off views in ``views/`` were written from
+that database (stamp 4225de3). The whole sign-off run ``sign-off-4`` was made
+on it with the sources of commit c671ecb, and ``make signoff`` then ran the
+project's own checks on it as ``final-checks-3``. ``sign-off-4`` ends
+``SIGNOFF OPEN`` and an own check fails, so the block is not signed off. The
+open items are listed at the end. Figures that rest on the SRAM macros'
+typical-only timing views are marked as estimates.
 
 Outline
 -------
@@ -62,7 +64,8 @@ under `Power`_.
 
 The pins are placed in bit order on alternate tracks of the kit's grid
 (0.096 um apart), with each rectangle 0.024 um wide and reaching 0.084 um
-in from the die edge. The spans below are read from the final database.
+in from the die edge. The spans below are read from the abstract written from
+the final database.
 
 ====== ====== ============================ ===============================================
 side   layer  span                         order
@@ -80,8 +83,8 @@ Routing layers and keep-outs
 ----------------------------
 
 The block routes its signals on M2 to M7, with the clock trunk and branch
-nets on M5 to M7. In ``sign-off-2`` the routed wire lies on M2 to M7 only
-(25,448 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
+nets on M5 to M7. In ``sign-off-4`` the routed wire lies on M2 to M7 only
+(15,936 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
 power grid.
 
 The LEF abstract covers M1 to M7 with one obstruction over the whole die, so
@@ -96,25 +99,32 @@ Clock
 ``clk`` enters at the south centre and drives one port buffer. The flattener
 and the compositor are built to an insertion delay of 350 ps, which is also
 the block's limit at every flop and macro clock pin at SS with OCV. The block
-misses that limit on the database of ``route-2``.
+misses that limit at its flops by 14.4 ps.
 
 ========================================= ===================== ==================
 figure                                    value                 run
 ========================================= ===================== ==================
-latest flop clock pin, SS                 594.1 ps              ``final-checks-1``
-latest macro clock pin, SS                328.4 ps              ``final-checks-1``
-mean clock arrival at the registers, SS   322.0 ps              ``sign-off-2``
-mean clock arrival at the registers, TT   250.9 ps              ``sign-off-2``
-mean clock arrival at the registers, FF   211.3 ps              ``sign-off-2``
-segment port registers, SS                301.7 to 332.5 ps     ``sign-off-2``
-strip port registers, SS                  268.8 to 342.3 ps     ``sign-off-2``
+latest flop clock pin, SS                 364.4 ps              ``final-checks-3``
+latest macro clock pin, SS                311.6 ps              ``final-checks-3``
+mean clock arrival at the registers, SS   285.8 ps              ``sign-off-4``
+mean clock arrival at the registers, TT   231.2 ps              ``sign-off-4``
+mean clock arrival at the registers, FF   203.0 ps              ``sign-off-4``
+segment port registers, SS                273.3 to 294.6 ps     ``sign-off-4``
+strip port registers, SS                  275.8 to 309.7 ps     ``sign-off-4``
 ========================================= ===================== ==================
 
-The latest flop sits behind a sorter queue leaf net that the router's first
-pass laid badly (``runs/back_end.rst``). Port timing depends on the port
-registers alone, whose arrivals are given above. The Liberty views are written
-with the clock tree propagated, and each header states the arrivals of the
-database that it was written from.
+The latest flop is the read data flop ``rdata[31]`` of the strip FIFO macro
+``u_strip_fifo.u_mem_20`` near the east edge, and the latest macro clock pin
+is that of ``u_record_store.u_mem_15``. Port timing depends on the port
+registers alone, whose arrivals are given above.
+
+The Liberty views are written with the clock tree propagated, and each header
+states the arrivals of the database that it was written from. The ``func``
+view at SS gives 168.0 to 345.4 ps, from the earliest early arrival to the
+latest late one, and a mean of 269.5 ps. That mean is 16.3 ps below the one of
+``sign-off-4``, although both name the same reference pin (`Port timing`_).
+The views come from a session and an extraction of their own, and the cause
+of the difference has not been traced.
 
 Port timing
 -----------
@@ -122,8 +132,9 @@ Port timing
 Port budgets count from the mean clock arrival at the block's registers. Each
 mode's SDC takes that reference from the sign-off helper ``at_mean_arrival``,
 which names the register clock pin nearest the mean at every corner as
-``-reference_pin``. In ``sign-off-2`` this was
-``u_seg_fifo.u_mem_17.func_wdata[30]$_DFF_P_/CLK`` at 322.0 ps at SS. An
+``-reference_pin``. In ``sign-off-4`` this was
+``u_binner.u_walk.u_divider.stage_tag[0][1]$_DFFE_PN_/CLK`` at 285.8 ps at SS,
+which the ``func`` SDC of the hand-off also names. An
 input budget of 450 ps is the time from the clock edge at that reference to
 the data at the block's pin, and an output budget of 400 ps is the time that
 the outside takes from the pin to its capturing register. The minimum delay
@@ -131,36 +142,37 @@ is 0 each way. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input,
 ``clk`` included, and 10 fF on each output. A weaker driver or a larger load
 must be timed at the top with the block's Liberty.
 
-In ``sign-off-2`` all functional port paths meet their budgets at SS, TT and FF.
-The worst slacks, setup at SS and hold at FF, are:
+In ``sign-off-4`` every port path meets its budget at SS, TT and FF in every
+mode. The worst slacks, setup at SS and hold at FF, are:
 
 =================== ============= =============== ===========================
 port                setup, SS     hold, FF        mode
 =================== ============= =============== ===========================
-``seg_data``        +220.1 ps     +10.6 ps        ``func``
-``seg_valid``       +64.0 ps      +25.8 ps        ``func``
-``strip_ready``     +10.4 ps      +25.1 ps        ``func``
-``seg_ready``       +342.2 ps     +95.5 ps        ``func``
-``strip_valid``     +305.9 ps     +106.6 ps       ``func``
-``strip_data``      +283.2 ps     +27.3 ps        ``func``
-``scan_in``         +5,718.5 ps   -73.4 ps        ``scan_shift``
-``scan_out``        +5,661.1 ps   +69.9 ps        ``scan_shift``
+``seg_data``        +226.3 ps     +16.8 ps        ``func``
+``seg_valid``       +22.0 ps      +27.7 ps        ``func``
+``strip_ready``     +30.5 ps      +24.9 ps        ``func``
+``seg_ready``       +344.3 ps     +94.5 ps        ``func``
+``strip_valid``     +318.9 ps     +103.5 ps       ``func``
+``strip_data``      +220.5 ps     +56.0 ps        ``func``
+``scan_in``         +5,703.1 ps   +15.9 ps        ``scan_shift``
+``scan_out``        +5,676.1 ps   +66.5 ps        ``scan_shift``
 =================== ============= =============== ===========================
 
-``strip_ready`` is the tightest input, because it drives the load enable of
+Each figure is the worst slack among the endpoints of ``sign-off-4`` whose
+worst path starts at that input or ends at that output. A port path that is
+not the worst one at its register is not seen this way. ``seg_valid`` is the
+tightest input, on the enable of a clone of the ingress slot clock gate
+(``u_ingress.u_gate_slot_1.u_icg_clone_9``), because a clock gate's enable is
+checked against the gate's own clock, which arrives ahead of the registers
+behind it. ``strip_ready`` comes next, because it drives the load enable of
 the 161 flops of the output register without a flop in between
-(``interface.rst``, Ports). The ``scan_in`` hold miss is on the first flops of
-chains 3 and 4, which the tree clocks at 422.3 and 422.7 ps at SS, and it
-fails at every corner (-7.2 ps at SS).
+(``interface.rst``, Ports).
 
 Sign-off also holds each port register within 50 ps of the mean arrival
-(check ``clocks``, port register skew). In ``sign-off-2`` 413 of the 446 port
-registers of ``func`` meet it at SS. The segment port registers all meet it.
-The misses are 31 flops of the strip output register, which are clocked up to
-53.2 ps early (``strip_data`` bits 2, 9, 64 to 79, 96 to 106, 157 and 159), and
-the two chain heads above, which are up to 100.7 ps late. At TT and FF only
-the two chain heads miss. The per-register figures are read from the timing
-output of ``sign-off-2``.
+(check ``clocks``, port register skew). In ``sign-off-4`` all 446 port
+registers of ``func`` meet it at SS, TT and FF. The farthest is the flop of
+``strip_data[22]``, 23.8 ps late at SS (309.7 ps). The per-register figures
+are read from the timing output of ``sign-off-4``.
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -168,8 +180,8 @@ SRAM timing views
 The kit's SRAM macros have typical-only Liberty views. The SDC of each mode
 derates their cell arcs by 10%, early and late, in place of the 5% OCV on the
 rest of the block. Figures that rest on these views are estimates. The macro
-paths have +209.9 ps of setup slack in and +670.1 ps out in ``func`` at SS
-(``final-checks-1``, estimate), against the 30 ps that the specification
+paths have +198.4 ps of setup slack in and +673.3 ps out in ``func`` at SS
+(``final-checks-3``, estimate), against the 30 ps that the specification
 requires. No port path passes through a macro.
 
 Reset
@@ -190,7 +202,7 @@ being offered on the strip port is withdrawn (``interface.rst``, Reset).
 In ``func`` and ``mbist`` the path from ``rst_n`` to the synchronizer is
 bounded by one period (``set_max_delay -ignore_clock_latency``) and has no
 hold requirement, because the synchronizer takes an edge at any time. Its
-slack is +73.7 ps at SS in ``sign-off-2``. In scan test ``test_mode`` bypasses
+slack is +116.6 ps at SS in ``sign-off-4``. In scan test ``test_mode`` bypasses
 the synchronizer, and ``rst_n`` may change only while ``clk`` is stopped
 (``test.rst``, Reset in scan test).
 
@@ -223,10 +235,10 @@ feed points, and the IR figure must then be made again.
 ================================ ==================================== ===============
 figure                           value                                run
 ================================ ==================================== ===============
-power, TT, on the workload       126.5 mW, 101.8 mW of it in the      ``sign-off-2``
+power, TT, on the workload       131.0 mW, 101.8 mW of it in the      ``sign-off-4``
                                  macros (estimate)
-static drop, VDD                 1.89% (13.2 mV, estimate)            ``sign-off-2``
-static drop, VSS                 2.02% (14.1 mV, estimate)            ``sign-off-2``
+static drop, VDD                 1.90% (13.3 mV, estimate)            ``sign-off-4``
+static drop, VSS                 2.03% (14.2 mV, estimate)            ``sign-off-4``
 ================================ ==================================== ===============
 
 The sign-off configuration adds 1.5 mW to each ``fakeram_256x64`` and 1.0 mW
@@ -243,14 +255,14 @@ south edge beside ``clk`` and ``rst_n``. In ``func`` and ``mbist``
 ``scan_en`` and ``test_mode`` must be tied to 0. In scan test ``test_mode`` is
 1 throughout, and the chains shift at 100 MHz while ``scan_en`` is 1. The 8
 chains hold 2,400 to 2,401 flops each, and the shift simulation passes on all 8
-chains of the final netlist (``final-checks-1``). ``scan_out`` is 0 while
+chains of the final netlist (``final-checks-3``). ``scan_out`` is 0 while
 ``test_mode`` is 0. Chains invert, since the scan flops have only an
 inverting output. The test sequence, the chain table and the scan description
 (``make scan-def``, a DEF ``SCANCHAINS`` file) are given in ``test.rst``.
 
 Memory BIST needs no test pins. It is started by a ``BIST`` packet on the
 segment port and reports in a STATUS beat on the strip port, as described in
-``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-2``
+``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-4``
 (``bench_mbist_cycles``).
 
 Hand-off views
@@ -287,36 +299,36 @@ reference pin, and the typical-only SRAM views with their 10% derate. The
 hand-off then reads its views back: each Liberty view under a small top, the
 abstract beside the kit's LEFs, and the netlist with its SS parasitics and the
 ``func`` constraints. ``make views`` copies the abstract and the Liberty views
-into ``views/``. No hand-off build is recorded in ``runs/``, and no figure
-of the views is quoted here.
+into ``views/``. The views there were written from the final database
+described here (stamp 4225de3) and committed in c671ecb, and the check
+``rebuilt`` of ``sign-off-4`` finds them equal to the build in
+``build/handoff`` (7 of 7 items). ``runs/handoff.rst`` records the earlier
+builds ``handoff-1`` and ``handoff-2``.
 
 Open items
 ----------
 
-The route stage stops after the router's first pass. The ECO stage, which
-repairs hold and continues the router on the laid wires, has not yet run on
-this database, so most of the rows below are expected to move. Each row but
-the last three stands in ``signoff/pending``.
+``sign-off-4`` ends ``SIGNOFF OPEN``: 29 checks pass, and the one open check,
+``electrical``, stands in ``signoff/pending``. Of the own checks in
+``final-checks-3`` only the insertion delay check fails, both on the latest
+flop and on the macro clock lead. Each row below stands in
+``signoff/pending``, the macro clock lead under the insertion delay check.
 
-======================== ============================================================ ==================
+======================== ============================================================ ===================
 item                     figure                                                       run
-======================== ============================================================ ==================
-routing, router          28,897 violations after the first pass                       ``route-2``
-routing, sign-off        0 opens, 2,826 shorts, 17,036 rule markers                   ``sign-off-2``
-DRC                      739 markers on 105 sampled windows                           ``sign-off-2``
-LVS                      1,526 shorts                                                 ``sign-off-2``
-setup                    -5.8 ps at SS on one clock gate enable                       ``sign-off-2``
-hold                     -110.7 ps at SS, -132.6 ps at FF (644 endpoints at FF)       ``sign-off-2``
-clock slew               479 ps at TT against 60 ps, 365 of 19,202 clock pins         ``sign-off-2``
-port register skew       100.7 ps against 50 ps, 33 of 446 port registers at SS       ``sign-off-2``
-pin slew                 160 pins over 320 ps at SS, worst 482 ps                     ``sign-off-2``
-insertion delay          594.1 ps at the flops against 350 ps                         ``final-checks-1``
-macro clock lead         17 of 52 items outside 50 to 80 ps (36.4 to 107.8 ps)        ``final-checks-1``
-bad inputs               ``make bad-inputs`` not rerun on the second back-end pass    none
-BIST behind a full FIFO  6,179 cycles against 6,000, in a testbench run built for     not named
-                         that order (``interface.rst``, BIST time)
-cells                    83,953 synthesized against the plan's estimate of 50,000,    ``sign-off-2``
-                         within the limit of 100,000
-CI time                  45 to 51 minutes against an aim of 20                        dry run of commit
-                                                                                      22ed184
-======================== ============================================================ ==================
+======================== ============================================================ ===================
+pin slew                 3 pins over 320 ps at SS in every mode, worst 369.6 ps at    ``sign-off-4``
+                         ``place11342/A``, on two long write data nets from
+                         ``u_run_former.fill_data`` to the record store
+insertion delay          364.4 ps at the latest flop against 350 ps                   ``final-checks-3``
+macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-3``
+bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-3``
+                         input (375.2 ps on ``cts-7``), so its pass side is not
+                         shown
+BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``), with the    ``make bist-worst``
+                         RTL fix kept as ``tests/fixes/bist_preempt.patch``
+                         (``interface.rst``, BIST time)
+======================== ============================================================ ===================
+
+``bad-inputs-3`` was made on the databases of the third pass (``place-4`` and
+``cts-7``) and has not been repeated since.
