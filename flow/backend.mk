@@ -1,6 +1,6 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts grt route eco eco2 eco3 final
+.PHONY: cts grt route eco eco2 eco3 eco4 final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 grt: $(FLOW_BUILD)/5_2_grt.odb
@@ -8,6 +8,7 @@ route: $(FLOW_BUILD)/5_3_route.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
 eco2: $(FLOW_BUILD)/5_5_eco2.odb
 eco3: $(FLOW_BUILD)/5_6_eco3.odb
+eco4: $(FLOW_BUILD)/5_7_eco4.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
@@ -44,8 +45,8 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 ECO_SPEF ?=
 export ECO_SPEF
 # ECO_ROUNDS = N passes the database of round N through the later rounds
-# unchanged (0: the routed database through all three).
-ECO_ROUNDS ?= 3
+# unchanged (0: the routed database through all four).
+ECO_ROUNDS ?= 4
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
@@ -98,8 +99,21 @@ $(FLOW_BUILD)/5_6_eco3.odb: private OPENROAD = env $(call eco_env,$(ECO3),eco3) 
 $(FLOW_BUILD)/5_6_eco3.odb: $(FLOW_BUILD)/keys/eco3
 	$(call run_stage,eco3,flow/eco.tcl)
 
+# round 4 (flow/eco_slew.tcl), on the third round's extraction: a buffer near
+# the middle of each net whose pins read over 310 ps at SS, taking the far
+# loads. Three rounds of repair_design left two 76 um nets at 370 ps at
+# sign-off (limit 320); the nets are chosen here from the extracted reading.
+ECO4 := ROUND=4 IN=5_6_eco3 OUT=5_7_eco4 SLEW_TARGET=310 SLEW_BUFFER=BUFx4_ASAP7_75t_L
+
+$(FLOW_BUILD)/keys/eco4: $(FLOW_BUILD)/5_6_eco3.odb flow/eco_slew.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,4) $(ECO4))
+
+$(FLOW_BUILD)/5_7_eco4.odb: private OPENROAD = env $(call eco_env,$(ECO4),eco4) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_7_eco4.odb: $(FLOW_BUILD)/keys/eco4
+	$(call run_stage,eco4,flow/eco_slew.tcl)
+
 # final database, DEF and GDS
-$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_6_eco3.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_7_eco4.odb flow/final.tcl flow/settings.tcl FORCE
 	$(call KEY)
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final
