@@ -30,6 +30,7 @@ route-3  86ba9ff  detailed route      -7.9      -7.9      -24.7    n/a      0   
 eco-1    e394c23  ECO round           +2.6      0         -1.5     n/a      0     649 hold buffers
 eco2-1   0177db5  second ECO round    +3.9      0         -0.8     n/a      0     448 hold buffers, 4 gates
 eco3-1   4225de3  third ECO round     +3.9      0         +6.1     n/a      0     4 hold buffers
+eco4-1   3d9a525  fourth ECO round    +3.9      0         +6.1     n/a      0     3 slew buffers
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -54,3 +55,8 @@ The fifth pass (``eco2-1`` and ``eco3-1``) adds two ECO rounds to a rebuild
 of ``route-3`` with ``eco-1`` whose reports equal the originals figure for
 figure (``back_end.rst``, Fifth pass); hold there is the worse of SS and FF
 on each round's own extraction.
+
+The sixth pass (``eco4-1``) adds a fourth ECO round to the fifth pass's
+databases, which the machine kept: one buffer near the middle of each net
+whose pins read over 310 ps at SS on the extraction (``back_end.rst``,
+Sixth pass).

@@ -760,3 +760,107 @@ nets alone. The likely cause, not yet checked, is that it judges them on
 estimated wires, since each round runs it after ``global_route
 -start_incremental``. The fix to try is a buffer near the middle of each net,
 placed from the extracted reading, in a fourth round; it has not been run.
+
+Sixth pass
+----------
+
+The machine kept the fifth pass's databases, and ``make eco4`` found every
+stage before it up to date by its content keys, so the sixth pass is the
+fifth with one more ECO round.
+
+Cause of the slew misses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session on the third round's database (OpenSTA in OpenROAD, both corners)
+read the pins of the two nets on the round's extraction and again after
+``estimate_parasitics -placement``:
+
+.. code-block:: text
+
+   spef place11342/A   369.6 ps
+   spef _093353_/A     369.4 ps
+   spef place11299/A   332.9 ps
+   spef place11343/Y   252.5 ps
+   spef place11300/Y   240.3 ps
+   placement-estimate place11342/A   114.1 ps
+   placement-estimate _093353_/A     114.0 ps
+   placement-estimate place11299/A   103.0 ps
+   placement-estimate place11343/Y   101.0 ps
+   placement-estimate place11300/Y   93.0 ps
+
+On the placement estimate the far pins read about a third of their extracted
+slew, far inside the 280 ps that the rounds repaired to, so a repair that
+judges these nets on estimated wires has nothing to do on them. Which
+estimate ``repair_design`` used inside the rounds (placement or global
+route) was not read; the global-route estimate was not taken in this
+session.
+
+Fourth ECO round
+~~~~~~~~~~~~~~~~
+
+The stage ``eco4`` (``flow/eco_slew.tcl``, commit 3d9a525) chooses its nets
+from the input's own extraction: every net with an input pin over 310 ps at
+SS, except nets driven by a tie cell (a constant, which sign-off's reading
+leaves out too; one such net reads 373 ps at 256 macro write-mask pins) and
+clock nets. Each chosen net gets one ``BUFx4_ASAP7_75t_L`` half way from its
+driver to the centre of its far loads (those at least half as far from the
+driver as the farthest), which takes those loads. Only the new cells are
+legalized; their nets and the signal nets of the cells beside them in their
+row are rerouted, clock nets never.
+
+Run ``eco4-1`` (14 threads, 2,001 s; the router 20.9 minutes, 86 violations
+after its first pass and none after its fourth) on the third round's
+database:
+
+.. code-block:: text
+
+   nets with a pin over 310 ps at SS: 4
+     net11343: 2 pins  (_093353_/A 369.4 ps, place11342/A 369.6 ps)
+     net11300: 1 pins  (place11299/A 332.9 ps)
+     _071616_: 256 pins (constant or clock, left)
+     net11278: 1 pins  (place11277/A 318.6 ps)
+   net11343: slew_buf_0 asked at (140.66, 147.08) um takes 2 of 3 loads, reach 79.1 um
+   net11300: slew_buf_1 asked at (139.35, 144.45) um takes 1 of 2 loads, reach 74.2 um
+   net11278: slew_buf_2 asked at (141.40, 143.64) um takes 1 of 1 loads, reach 65.7 um
+   10 nets rerouted
+   after, ss: setup WNS 3.9 TNS 0.0, hold WNS 27.0 TNS 0.0
+   after, ff: setup WNS 281.9 TNS 0.0, hold WNS 6.1 TNS 0.0
+     slew_buf_020806/A: 80.0 ps at SS
+     place11342/A: 51.6 ps at SS
+     _093353_/A: 51.5 ps at SS
+     slew_buf_120807/A: 79.9 ps at SS
+     place11299/A: 36.8 ps at SS
+     slew_buf_220808/A: 86.7 ps at SS
+     place11277/A: 30.5 ps at SS
+
+Each buffer was legalized within 0.5 um of the point asked for. No pin but
+the constant net's reads over 310 ps at SS after the round, and setup and
+hold read as before to the tenth. The hand-off views rebuilt from this
+database (commit 3c10431) move port timing by under 0.02 ps.
+
+Sign-off of the sixth pass
+--------------------------
+
+``sign-off-5`` is ``make signoff`` (``signoff run --record``, 12 jobs, 2,312 s
+to its last layout check and 289 s more for the planted faults) on the final
+database of ``route-3`` with the rounds ``eco-1``, ``eco2-1``, ``eco3-1`` and
+``eco4-1``, the sources of commit 3c10431 and the views committed there. Its
+verdict is ``SIGNOFF PASS``: 30 checks pass, and ``frozen``, ``antenna``,
+``levels`` and ``record`` (written, not compared) have nothing to judge.
+
+- electrical, all three modes: 0 pins over 320 ps; the worst reads 307.8 ps
+  at SS (``_079629_/A``), 279.9 ps at TT and 299.8 ps at FF; no capacitance
+  miss (worst 18.95 fF at FF against 23.04 fF);
+- slack, all three modes: setup +3.9 ps at SS (``u_binner.u_walk.out_head``
+  to the enable of ``u_run_former.g_entry[6]``'s clock gate), hold +1.1 ps at
+  FF (``g_queue[2]`` slot 3, ``slot_word[44]`` to the scan input of
+  ``slot_word[45]``), +13.7 ps at TT and +27.0 ps at SS;
+- clocks: clock slew 55.3 ps at TT at worst, 0 of 19,202 pins over 60 ps;
+  port register skew 23.9 ps at SS, 0 of 446 port registers over 50 ps;
+- routing (0 opens, shorts and rule violations, 968,791 um), LVS (0 shorts, 0
+  opens), DRC (0 judged markers on 105 sampled windows), IR drop 1.90% VDD
+  and 2.03% VSS (estimate), power 131.0 mW at TT (estimate), mutants 27 of 30
+  and 17 of 20, faults 15 of 15, rebuilt 7 of 7.
+
+Against ``sign-off-4`` the electrical check turned from 3 pins over to none,
+and every other figure of ``runs/signoff.csv`` moved by under 0.1%.

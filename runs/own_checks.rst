@@ -257,3 +257,42 @@ setup slack in and +673.3 ps out (estimate). ``make bad-inputs`` was not
 rerun on this pass; its databases (``4_place.odb`` and ``5_1_cts.odb``) were
 rebuilt from the same sources as the third pass's, and were not compared
 with them.
+
+Sixth pass
+----------
+
+``bad-inputs-4`` is ``make bad-inputs`` on the databases of the fifth and
+sixth passes (``4_place.odb`` and ``5_1_cts.odb``, which the fourth ECO round
+leaves alone), sources of commit f3c7633 for the scripts, run beside the
+fourth ECO round. It ended with the same one miss as ``bad-inputs-3``: every
+bad input failed its check on the named item, and every check but one passed
+on its good input.
+
+.. code-block:: text
+
+   ok   placed chain_balance: expected pass, got pass, 6 s
+   ok   placed slvt_share: expected pass, got pass, 2 s
+   ok   placed macro_paths: expected pass, got pass, 40 s
+   ok   placed floorplan: expected pass, got pass, 33 s
+   ok   clocked chain_balance: expected pass, got pass, 5 s
+   ok   clocked scan_shift: expected pass, got pass, 736 s
+   ok   clocked four_state: expected pass, got pass, 207 s
+   MISS clocked insertion_delay: expected pass, got fail, 54 s, 26 failing items: CHECK insertion_delay_flops_max_ps 375.2 350 FAIL
+   ok   scan_def_swapped scan_shift: expected fail, got fail, 645 s, 1 failing items: CHECK scan_shift_chain_2_order 2 0 FAIL
+   ok   scan_def_parity scan_shift: expected fail, got fail, 627 s, 1 failing items: CHECK scan_shift_chain_5_inversion 0 1 FAIL
+   ok   chain_cut chain_balance: expected fail, got fail, 3 s, 11 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   chain_unbalanced chain_balance: expected fail, got fail, 4 s, 8 failing items: CHECK scan_chain_balance_pct 28.57 5.00 FAIL
+   ok   chain_ends_on_sync_first chain_balance: expected fail, got fail, 5 s, 1 failing items: CHECK scan_chains_ending_on_sync_first 1 0 FAIL
+   ok   scan_out_gate_on_rst_n chain_balance: expected fail, got fail, 6 s, 2 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   scan_out_gate_on_rst_n four_state: expected fail, got fail, 197 s, 1 failing items: CHECK scan_out_unknown_cycles 1391 0 FAIL
+   ok   clock_gate_test_enable_low scan_shift: expected fail, got fail, 607 s, 3 failing items: CHECK scan_shift_chain_4_length none 2400 FAIL
+   ok   slvt_over_limit slvt_share: expected fail, got fail, 2 s, 1 failing items: CHECK slvt_share_pct 36.00 35.0 FAIL
+   ok   macro_moved macro_paths: expected fail, got fail, 31 s, 1 failing items: CHECK macro_in_setup_slack_ps -245.7 30 FAIL
+   ok   core_shrunk floorplan: expected fail, got fail, 22 s, 2 failing items: CHECK floorplan_aspect 1.699 1.60 FAIL
+   ok   late_clock insertion_delay: expected fail, got fail, 48 s, 26 failing items: CHECK insertion_delay_flops_max_ps 503.6 350 FAIL
+   1 misses
+
+The insertion delay check fails on the clock tree database (375.2 ps against
+350 ps) as on every pass since the first, so its pass side is still not
+shown; its fail side is shown by ``late_clock``. The figures equal those of
+``bad-inputs-3`` on the third pass, apart from run times.
