@@ -6,13 +6,15 @@ Chalcocite-VGE (``chalcocite_vge``) is one flat hard block with one clock,
 and the layer compositor, which faces its east edge. Its ports, packets, beats
 and reset behaviour are specified in ``interface.rst``.
 
-The figures below come from the final database of the fifth back-end pass,
+The figures below come from the final database of the sixth back-end pass,
 which is the detailed route ``route-3`` with the ECO rounds ``eco-1``,
-``eco2-1`` and ``eco3-1``. The hand-off views in ``views/`` were written from
-that database (stamp 4225de3). The whole sign-off run ``sign-off-4`` was made
-on it with the sources of commit c671ecb, and ``make signoff`` then ran the
-project's own checks on it as ``final-checks-3``. ``sign-off-4`` ends
-``SIGNOFF OPEN`` and an own check fails, so the block is not signed off. The
+``eco2-1``, ``eco3-1`` and ``eco4-1``. The hand-off views in ``views/`` were
+written from that database (stamp 3d9a525). The whole sign-off run
+``sign-off-5`` was made on it with the sources of commit 3c10431, and
+``make signoff`` then ran the project's own checks on it as
+``final-checks-4``. ``sign-off-5`` ends ``SIGNOFF PASS`` with 30 checks
+passing. The own insertion delay check still fails and the BIST worst case
+misses its limit, so the block is not signed off against every target. The
 open items are listed at the end. Figures that rest on the SRAM macros'
 typical-only timing views are marked as estimates.
 
@@ -83,8 +85,8 @@ Routing layers and keep-outs
 ----------------------------
 
 The block routes its signals on M2 to M7, with the clock trunk and branch
-nets on M5 to M7. In ``sign-off-4`` the routed wire lies on M2 to M7 only
-(15,936 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
+nets on M5 to M7. In ``sign-off-5`` the routed wire lies on M2 to M7 only
+(15,900 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
 power grid.
 
 The LEF abstract covers M1 to M7 with one obstruction over the whole die, so
@@ -104,13 +106,13 @@ misses that limit at its flops by 14.4 ps.
 ========================================= ===================== ==================
 figure                                    value                 run
 ========================================= ===================== ==================
-latest flop clock pin, SS                 364.4 ps              ``final-checks-3``
-latest macro clock pin, SS                311.6 ps              ``final-checks-3``
-mean clock arrival at the registers, SS   285.8 ps              ``sign-off-4``
-mean clock arrival at the registers, TT   231.2 ps              ``sign-off-4``
-mean clock arrival at the registers, FF   203.0 ps              ``sign-off-4``
-segment port registers, SS                273.3 to 294.6 ps     ``sign-off-4``
-strip port registers, SS                  275.8 to 309.7 ps     ``sign-off-4``
+latest flop clock pin, SS                 364.4 ps              ``final-checks-4``
+latest macro clock pin, SS                311.6 ps              ``final-checks-4``
+mean clock arrival at the registers, SS   285.8 ps              ``sign-off-5``
+mean clock arrival at the registers, TT   231.2 ps              ``sign-off-5``
+mean clock arrival at the registers, FF   203.0 ps              ``sign-off-5``
+segment port registers, SS                273.3 to 294.6 ps     ``sign-off-5``
+strip port registers, SS                  275.8 to 309.7 ps     ``sign-off-5``
 ========================================= ===================== ==================
 
 The latest flop is the read data flop ``rdata[31]`` of the strip FIFO macro
@@ -118,13 +120,23 @@ The latest flop is the read data flop ``rdata[31]`` of the strip FIFO macro
 is that of ``u_record_store.u_mem_15``. Port timing depends on the port
 registers alone, whose arrivals are given above.
 
+The arrivals above are taken with a ``BUFx2_ASAP7_75t_R`` driving the
+``clk`` pin, which is the driver that the budgets assume (`Port timing`_).
+
 The Liberty views are written with the clock tree propagated, and each header
 states the arrivals of the database that it was written from. The ``func``
 view at SS gives 168.0 to 345.4 ps, from the earliest early arrival to the
 latest late one, and a mean of 269.5 ps. That mean is 16.3 ps below the one of
-``sign-off-4``, although both name the same reference pin (`Port timing`_).
-The views come from a session and an extraction of their own, and the cause
-of the difference has not been traced.
+``sign-off-5``, although both name the same reference pin. The views are
+written without the SDC's driving cell, so their arrivals count from an
+undriven ``clk`` pin. With the ``BUFx2_ASAP7_75t_R`` put back on ``clk``, the
+view's session gives every register exactly 16.33 ps more and a mean of
+285.8 ps, as sign-off does (``runs/handoff.rst``, Clock arrival in the
+Liberty headers). About half of it is the driver's own delay and half the
+slower edge into the port buffer. The SoC's own clock driver takes the place
+of this part when the block is timed through its Liberty view. The smaller
+gaps at TT (220.4 against 231.2 ps) and FF (195.4 against 203.0 ps) are
+likely of the same cause, but were not measured.
 
 Port timing
 -----------
@@ -132,7 +144,7 @@ Port timing
 Port budgets count from the mean clock arrival at the block's registers. Each
 mode's SDC takes that reference from the sign-off helper ``at_mean_arrival``,
 which names the register clock pin nearest the mean at every corner as
-``-reference_pin``. In ``sign-off-4`` this was
+``-reference_pin``. In ``sign-off-5`` this was
 ``u_binner.u_walk.u_divider.stage_tag[0][1]$_DFFE_PN_/CLK`` at 285.8 ps at SS,
 which the ``func`` SDC of the hand-off also names. An
 input budget of 450 ps is the time from the clock edge at that reference to
@@ -142,25 +154,26 @@ is 0 each way. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input,
 ``clk`` included, and 10 fF on each output. A weaker driver or a larger load
 must be timed at the top with the block's Liberty.
 
-In ``sign-off-4`` every port path meets its budget at SS, TT and FF in every
+In ``sign-off-5`` every port path meets its budget at SS, TT and FF in every
 mode. The worst slacks, setup at SS and hold at FF, are:
 
 =================== ============= =============== ===========================
 port                setup, SS     hold, FF        mode
 =================== ============= =============== ===========================
-``seg_data``        +226.3 ps     +16.8 ps        ``func``
-``seg_valid``       +22.0 ps      +27.7 ps        ``func``
+``seg_data``        +226.3 ps     +16.9 ps        ``func``
+``seg_valid``       +22.0 ps      +27.8 ps        ``func``
 ``strip_ready``     +30.5 ps      +24.9 ps        ``func``
 ``seg_ready``       +344.3 ps     +94.5 ps        ``func``
 ``strip_valid``     +318.9 ps     +103.5 ps       ``func``
-``strip_data``      +220.5 ps     +56.0 ps        ``func``
-``scan_in``         +5,703.1 ps   +15.9 ps        ``scan_shift``
+``strip_data``      +220.5 ps     +55.9 ps        ``func``
+``scan_in``         +5,703.1 ps   +16.0 ps        ``scan_shift``
 ``scan_out``        +5,676.1 ps   +66.5 ps        ``scan_shift``
 =================== ============= =============== ===========================
 
-Each figure is the worst slack among the endpoints of ``sign-off-4`` whose
-worst path starts at that input or ends at that output. A port path that is
-not the worst one at its register is not seen this way. ``seg_valid`` is the
+Each figure is the worst slack among the endpoints of ``sign-off-5`` whose
+worst path starts at that input or ends at that output, read from the timing
+output of each mode and corner. ``mbist`` gives the same figures as ``func``.
+A port path that is not the worst one at its register is not seen this way. ``seg_valid`` is the
 tightest input, on the enable of a clone of the ingress slot clock gate
 (``u_ingress.u_gate_slot_1.u_icg_clone_9``), because a clock gate's enable is
 checked against the gate's own clock, which arrives ahead of the registers
@@ -169,10 +182,12 @@ the 161 flops of the output register without a flop in between
 (``interface.rst``, Ports).
 
 Sign-off also holds each port register within 50 ps of the mean arrival
-(check ``clocks``, port register skew). In ``sign-off-4`` all 446 port
+(check ``clocks``, port register skew). In ``sign-off-5`` all 446 port
 registers of ``func`` meet it at SS, TT and FF. The farthest is the flop of
-``strip_data[22]``, 23.8 ps late at SS (309.7 ps). The per-register figures
-are read from the timing output of ``sign-off-4``.
+``strip_data[22]``, 23.8 ps late at SS (309.7 ps), 22.5 ps at TT and 22.0 ps
+at FF. The per-register figures are read from the timing output of
+``sign-off-5``, and each register is counted with the port of the worst path
+at its pins.
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -181,7 +196,7 @@ The kit's SRAM macros have typical-only Liberty views. The SDC of each mode
 derates their cell arcs by 10%, early and late, in place of the 5% OCV on the
 rest of the block. Figures that rest on these views are estimates. The macro
 paths have +198.4 ps of setup slack in and +673.3 ps out in ``func`` at SS
-(``final-checks-3``, estimate), against the 30 ps that the specification
+(``final-checks-4``, estimate), against the 30 ps that the specification
 requires. No port path passes through a macro.
 
 Reset
@@ -202,7 +217,7 @@ being offered on the strip port is withdrawn (``interface.rst``, Reset).
 In ``func`` and ``mbist`` the path from ``rst_n`` to the synchronizer is
 bounded by one period (``set_max_delay -ignore_clock_latency``) and has no
 hold requirement, because the synchronizer takes an edge at any time. Its
-slack is +116.6 ps at SS in ``sign-off-4``. In scan test ``test_mode`` bypasses
+slack is +116.6 ps at SS in ``sign-off-5``. In scan test ``test_mode`` bypasses
 the synchronizer, and ``rst_n`` may change only while ``clk`` is stopped
 (``test.rst``, Reset in scan test).
 
@@ -235,10 +250,10 @@ feed points, and the IR figure must then be made again.
 ================================ ==================================== ===============
 figure                           value                                run
 ================================ ==================================== ===============
-power, TT, on the workload       131.0 mW, 101.8 mW of it in the      ``sign-off-4``
+power, TT, on the workload       131.0 mW, 101.8 mW of it in the      ``sign-off-5``
                                  macros (estimate)
-static drop, VDD                 1.90% (13.3 mV, estimate)            ``sign-off-4``
-static drop, VSS                 2.03% (14.2 mV, estimate)            ``sign-off-4``
+static drop, VDD                 1.90% (13.3 mV, estimate)            ``sign-off-5``
+static drop, VSS                 2.03% (14.2 mV, estimate)            ``sign-off-5``
 ================================ ==================================== ===============
 
 The sign-off configuration adds 1.5 mW to each ``fakeram_256x64`` and 1.0 mW
@@ -255,15 +270,16 @@ south edge beside ``clk`` and ``rst_n``. In ``func`` and ``mbist``
 ``scan_en`` and ``test_mode`` must be tied to 0. In scan test ``test_mode`` is
 1 throughout, and the chains shift at 100 MHz while ``scan_en`` is 1. The 8
 chains hold 2,400 to 2,401 flops each, and the shift simulation passes on all 8
-chains of the final netlist (``final-checks-3``). ``scan_out`` is 0 while
+chains of the final netlist (``final-checks-4``). ``scan_out`` is 0 while
 ``test_mode`` is 0. Chains invert, since the scan flops have only an
 inverting output. The test sequence, the chain table and the scan description
 (``make scan-def``, a DEF ``SCANCHAINS`` file) are given in ``test.rst``.
 
 Memory BIST needs no test pins. It is started by a ``BIST`` packet on the
 segment port and reports in a STATUS beat on the strip port, as described in
-``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-4``
-(``bench_mbist_cycles``).
+``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-5``
+(``bench_mbist_cycles``), and up to 6,206 cycles in the worst order (see
+`Open items`_).
 
 Hand-off views
 --------------
@@ -300,35 +316,54 @@ hand-off then reads its views back: each Liberty view under a small top, the
 abstract beside the kit's LEFs, and the netlist with its SS parasitics and the
 ``func`` constraints. ``make views`` copies the abstract and the Liberty views
 into ``views/``. The views there were written from the final database
-described here (stamp 4225de3) and committed in c671ecb, and the check
-``rebuilt`` of ``sign-off-4`` finds them equal to the build in
-``build/handoff`` (7 of 7 items). ``runs/handoff.rst`` records the earlier
-builds ``handoff-1`` and ``handoff-2``.
+described here (stamp 3d9a525) and committed in 3c10431, and the check
+``rebuilt`` of ``sign-off-5`` finds them equal to the build in
+``build/handoff`` (7 of 7 items). The read-backs of that build pass, and the
+flat one gives +3.9 ps setup and +27.0 ps hold at SS. ``runs/handoff.rst``
+records the builds of the earlier passes (``handoff-1`` to ``handoff-3``)
+and the measurement of the clock arrival in the headers.
 
 Open items
 ----------
 
-``sign-off-4`` ends ``SIGNOFF OPEN``: 29 checks pass, and the one open check,
-``electrical``, stands in ``signoff/pending``. Of the own checks in
-``final-checks-3`` only the insertion delay check fails, both on the latest
-flop and on the macro clock lead. Each row below stands in
-``signoff/pending``, the macro clock lead under the insertion delay check.
+``sign-off-5`` ends ``SIGNOFF PASS``: 30 checks pass, and ``frozen``,
+``antenna``, ``levels`` and ``record`` have nothing to judge. The pin slew
+item of ``sign-off-4`` is closed. The fourth ECO round buffered the long
+write data nets, and the worst pin reads 307.8 ps at SS in ``sign-off-5``
+against the 320 ps limit. Of the own checks in ``final-checks-4`` only the
+insertion delay check fails, both on the latest flop and on the macro clock
+lead. Each row below stands in ``signoff/pending``, the macro clock lead
+under the insertion delay check.
 
 ======================== ============================================================ ===================
 item                     figure                                                       run
 ======================== ============================================================ ===================
-pin slew                 3 pins over 320 ps at SS in every mode, worst 369.6 ps at    ``sign-off-4``
-                         ``place11342/A``, on two long write data nets from
-                         ``u_run_former.fill_data`` to the record store
-insertion delay          364.4 ps at the latest flop against 350 ps                   ``final-checks-3``
-macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-3``
-bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-3``
-                         input (375.2 ps on ``cts-7``), so its pass side is not
-                         shown
+insertion delay          364.4 ps at the latest flop against 350 ps                   ``final-checks-4``
+macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-4``
+bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-4``
+                         input (375.2 ps on the clock tree database), so its pass
+                         side is not shown
 BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``), with the    ``make bist-worst``
-                         RTL fix kept as ``tests/fixes/bist_preempt.patch``
-                         (``interface.rst``, BIST time)
+                         RTL fix kept as ``tests/fixes/bist_preempt.patch`` for a
+                         later RTL release (``interface.rst``, BIST time)
 ======================== ============================================================ ===================
 
-``bad-inputs-3`` was made on the databases of the third pass (``place-4`` and
-``cts-7``) and has not been repeated since.
+``bad-inputs-4`` was made on the placed and clock tree databases
+(``4_place.odb`` and ``5_1_cts.odb``), which the fourth ECO round leaves
+alone.
+
+The hand-off leaves these points unchecked:
+
+- Hold at the outputs through a Liberty view is optimistic, because the view
+  holds only the late clock-to-output arc. The header of each view states the
+  margin to keep (82.0 ps in the ``func`` view at SS).
+- The setup and hold arcs at the inputs read 21 to 33 ps better than flat
+  timing at SS in the read-back of the sixth pass's views, inside the 35 ps
+  that the read-back allows. The cause has not been traced.
+- Only the ``func`` constraints are read back with the netlist and SPEF.
+  The ``mbist`` and ``scan_shift`` files are written the same way and not
+  read back.
+- The abstract carries no antenna figures, and the kit's technology LEF has
+  no antenna rules to check them against.
+- Coupling from SoC wires on M8 to the block's M7 signals has not been
+  analysed (`Routing layers and keep-outs`_).

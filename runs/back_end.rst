@@ -862,5 +862,12 @@ verdict is ``SIGNOFF PASS``: 30 checks pass, and ``frozen``, ``antenna``,
   and 2.03% VSS (estimate), power 131.0 mW at TT (estimate), mutants 27 of 30
   and 17 of 20, faults 15 of 15, rebuilt 7 of 7.
 
-Against ``sign-off-4`` the electrical check turned from 3 pins over to none,
-and every other figure of ``runs/signoff.csv`` moved by under 0.1%.
+Against ``sign-off-4`` the electrical check turned from 3 pins over to none.
+Of the figures in ``runs/signoff.csv``, setup slack moved most (3.854 to
+3.861 ps), and wire length fell by 229 um.
+
+``release-1`` is ``signoff run --release`` (12 jobs, 2,132 s to its last
+layout check and 290 s for the planted faults) on commit bf451c0, which
+holds ``sign-off-5``'s sources and its ``runs/signoff.csv``. It ends
+``SIGNOFF PASS`` with 31 checks: the 30 of ``sign-off-5`` and ``record``,
+whose 17 figures lie within 2% of ``runs/signoff.csv``.

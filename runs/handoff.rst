@@ -179,18 +179,21 @@ Open and unchecked
 ------------------
 
 - ``handoff-1`` came from a database that is not signed off: the router's
-  first pass left 28,897 violations, and hold missed by 110.6 ps at SS.
+  first pass left 28,897 violations, and hold missed by 110.6 ps at SS. The
+  views of ``handoff-4`` come from the database of ``sign-off-5``.
 - Figures that rest on the SRAM macros are estimates, since their views are
   typical only. Each Liberty header says so.
 - Hold at the block's outputs through these views is optimistic by the gap in
-  each header, and input setup and hold by up to 31 ps. The SoC must keep
+  each header, and input setup and hold by up to 31 ps (21 to 33 ps in the
+  read-back of ``handoff-4``, within its 35 ps tolerance). The SoC must keep
   those margins or time the block flat.
 - The abstract has no antenna figures, and the kit's technology LEF has no
   antenna rules to check them against.
 - The three SPEF files are one extraction. Nothing in the kit gives a
   separate RC corner.
 - The GDS is the final stage's stream, compared with the database only by
-  date. It was not read back, and LVS on it is open at sign-off.
+  date. It was not read back by the hand-off. Sign-off's LVS and DRC read it
+  and pass in ``sign-off-5``; LVS was open at ``handoff-1``.
 - The SDC was read back in ``func`` only. The ``mbist`` and ``scan_shift``
   files were written the same way and not read.
 - ``signoff run --only rebuilt`` with the two ``[[rebuilt]]`` entries passed
@@ -242,3 +245,83 @@ final stage was still running, since the hand-off takes the final database
 as it stands and make does not order it after the final stage; those views
 were not committed, and ``make views`` was run again once the final stage
 had ended. ``make signoff`` runs ``final`` before ``handoff`` in order.
+
+handoff-4
+---------
+
+``make -j8 views`` on the final database of the sixth pass (``route-3`` with
+``eco-1`` to ``eco4-1``) wrote the views stamped 3d9a525, committed in
+3c10431. Every read-back passes (LEF, six Liberty views, flat). Against
+handoff-3 the port timing in the Liberty views moves by under 0.02 ps, and
+the flat read-back gives:
+
+.. code-block:: text
+
+   netlist build/handoff/chalcocite_vge.v: 94468 instances, 95933 nets
+   drivers without parasitics: 1 without loads (seg_data[124]), 0 with loads, 0 partly annotated
+   worst slack max 3.9
+   worst slack min 27.0
+   FLAT PASS
+
+``sign-off-5`` passes ``rebuilt`` (7 of 7) on these views. They are the views
+of release 1.0 (``doc/release.rst``).
+
+Clock arrival in the Liberty headers
+------------------------------------
+
+The header of ``chalcocite_vge_func_SS.lib`` (stamp 3d9a525) gives a mean
+clock arrival of 269.5 ps at the registers, and ``sign-off-5`` gives 285.8 ps,
+both at the same reference pin
+(``u_binner.u_walk.u_divider.stage_tag[0][1]$_DFFE_PN_/CLK``). The views are
+written from ``build/handoff/sdc/model_func.sdc``, which is
+``constraints/func.sdc`` without its ``set_driving_cell`` line, so ``clk``
+has no ``BUFx2_ASAP7_75t_R`` ahead of it in that session.
+
+Two OpenROAD sessions outside the flow (2 threads and 1 thread) loaded
+``6_final.odb``, the SS corner only as ``load.tcl`` does, and
+``chalcocite_vge_SS.spef``, and took the mean with sign-off's
+``mean_clock_arrival``. The first read the kit's libraries and the model
+SDC, and then added the driving cell back, first on ``clk`` and then on every
+input. The second read the libraries that sign-off reads and the whole
+``constraints/func.sdc``:
+
+.. code-block:: text
+
+   model SDC              mean 269.5 ps over 19202 sinks, flops 168.0 to 345.4 ps
+   model SDC              reference early 250.1 late 288.9 ps
+   model SDC              clkbuf_port12188/A arrival late 0.2 early 0.2 ps, slew late 0.7 ps
+   model SDC              clkbuf_port12188/Y arrival late 29.7 early 26.7 ps, slew late 18.9 ps
+   + driving cell on clk  mean 285.8 ps over 19202 sinks, flops 181.7 to 364.4 ps
+   + driving cell on clk  reference early 263.8 late 307.8 ps
+   + driving cell on clk  clkbuf_port12188/A arrival late 9.9 early 6.9 ps, slew late 24.5 ps
+   + driving cell on clk  clkbuf_port12188/Y arrival late 48.7 early 40.4 ps, slew late 18.7 ps
+   func.sdc               mean 285.8 ps over 19202 sinks, flops 181.7 to 364.4 ps
+
+With the driver on ``clk`` every one of the 19,202 sinks arrives exactly
+16.33 ps later, and the arrivals then equal the sink rows of ``sign-off-5``'s
+``timing/func/SS/sta.tsv`` within 0.001 ps. About 8.2 ps of the gap is the
+driver's own delay at the pin, and 8.1 ps is the port buffer
+``clkbuf_port12188``, which is slower on a 24.5 ps input edge than on the
+0.7 ps edge of an undriven port. The gap is therefore the driving cell that
+the views leave out on purpose, and the header reads the arrival from an
+undriven ``clk`` pin.
+
+=========================================== ============= ===================
+session                                     mean, SS      reference, SS
+=========================================== ============= ===================
+model SDC, as the view is written           269.5 ps      250.1 to 288.9 ps
+model SDC with the driver on ``clk``        285.8 ps      263.8 to 307.8 ps
+``func.sdc``, sign-off's libraries          285.8 ps      263.8 to 307.8 ps
+``sign-off-5``                              285.8 ps      285.8 ps midway
+=========================================== ============= ===================
+
+Nothing else differs between the two sessions. The derate lines of both SDCs
+are the same, the hand-off SPEF equals ``sign-off-5``'s SS extraction apart
+from its header and date, both count the same 19,202 register clock pins (no
+macros and no clock gates), and the database is the one that sign-off read.
+Sign-off's copies of the SEQ libraries drop the ``when`` condition of the
+clock gates' GCLK arcs, and the second session with those copies gives the
+first one's figures with the driver to 0.001 ps. Setting the analysis to
+on-chip variation again, or adding the driver to the other inputs, changes no
+figure. TT (220.4 against 231.2 ps) and FF (195.4 against 203.0 ps) show
+smaller gaps in the same direction, which were not measured.

@@ -261,6 +261,27 @@ with them.
 Sixth pass
 ----------
 
+``final-checks-4`` is the own-check part of ``make signoff`` on the final
+database of the sixth pass (``route-3`` with ``eco-1`` to ``eco4-1``) with
+``sign-off-5``'s SS parasitics, sources of commit 3c10431:
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay 364.4 350 FAIL (first failing item: insertion_delay_flops_max_ps 364.4 350)
+   macro_paths 198.4 30 PASS
+   slvt_share 11.59 35.0 PASS
+   floorplan_utilization 0.540 0.54 PASS
+   floorplan_aspect 1.602 1.60 PASS
+
+Every figure equals ``final-checks-3``. The fourth ECO round touched no clock
+net, so the latest flop (``u_strip_fifo.u_mem_20.rdata[31]``, 364.4 ps), the
+latest macro clock pin (311.6 ps) and the 25 of 52 macro lead items outside
+50 to 80 ps (-3.2 to 131.8 ps) stand as before.
+
+
 ``bad-inputs-4`` is ``make bad-inputs`` on the databases of the fifth and
 sixth passes (``4_place.odb`` and ``5_1_cts.odb``, which the fourth ECO round
 leaves alone), sources of commit f3c7633 for the scripts, run beside the

@@ -1,0 +1,90 @@
+Release 1.0
+===========
+
+Release 1.0 of Chalcocite-VGE is the block of the sixth back-end pass: the
+detailed route ``route-3`` with the ECO rounds ``eco-1``, ``eco2-1``,
+``eco3-1`` and ``eco4-1``, built from the frozen RTL. The whole sign-off run ``sign-off-5`` ends
+``SIGNOFF PASS`` in ``func``, ``scan_shift`` and ``mbist`` at SS, TT and FF,
+but the design is not signed off, because the project's own insertion delay
+check fails on it. That target has been missed by three tree builds to the
+budget, so the release is made from this database with the miss listed
+below. The BIST worst case is listed there too. Its RTL fix is kept for a
+later RTL release, since the RTL of this release is frozen.
+
+Commits and runs
+----------------
+
+=========================== =================================================================
+item                        value
+=========================== =================================================================
+release commit              the commit that adds these notes, tagged ``v1.0``
+design sources              RTL, constraints, flow and hand-off scripts of commit 3c10431,
+                            unchanged in the release commit
+sign-off run                ``sign-off-5``: ``make signoff`` on 3c10431 (``signoff run
+                            --record``, 12 jobs), ``SIGNOFF PASS``, 30 checks passing;
+                            figures in ``runs/signoff.csv``
+release run                 ``release-1``: ``signoff run --release`` (12 jobs) on commit
+                            bf451c0, ``SIGNOFF PASS`` with 31 checks passing, ``record``
+                            among them (17 of 17 figures within 2% of
+                            ``runs/signoff.csv``)
+own checks                  ``final-checks-4`` (run by the same ``make signoff``) and
+                            ``bad-inputs-4``, in ``runs/own_checks.rst``
+hand-off views              ``views/chalcocite_vge.lef`` and the six Liberty views
+                            (``func`` and ``scan_shift`` at SS, TT and FF), written by
+                            ``make views`` from ``build/flow/final/6_final.odb`` of the
+                            sixth pass, stamp 3d9a525, committed in 3c10431; ``rebuilt``
+                            finds them equal to the build (7 of 7)
+=========================== =================================================================
+
+The release commit differs from bf451c0 only in documents, run records, the
+README picture and the reason text of the ``insertion_delay`` row of
+``signoff/pending``, a project row that sign-off does not judge. The GDS, netlist, SPEF
+and per-mode SDC are not committed. ``make handoff``
+rebuilds them from the final database, and ``make signoff`` builds that
+database from the committed sources first. The records of the back-end pass
+are in ``runs/back_end.rst`` (Sixth pass), the hand-off read-backs in
+``runs/handoff.rst`` and the integration figures in ``integration.rst``.
+
+Main figures
+------------
+
+================================ ============================== =====================
+figure                           value                          run
+================================ ============================== =====================
+setup slack                      +3.9 ps at SS                  ``sign-off-5``
+hold slack                       +1.1 ps at FF                  ``sign-off-5``
+clock slew at TT                 55.3 ps (limit 60 ps)          ``sign-off-5``
+port register skew               23.9 ps at SS (limit 50 ps)    ``sign-off-5``
+worst pin slew                   307.8 ps at SS (limit 320 ps)  ``sign-off-5``
+power at TT on the workload      131.0 mW (estimate)            ``sign-off-5``
+static IR drop                   1.90% VDD, 2.03% VSS           ``sign-off-5``
+                                 (estimate)
+placed cells                     94,447                         ``sign-off-5``
+wire length                      968,791 um                     ``sign-off-5``
+================================ ============================== =====================
+
+Figures that rest on the SRAM macros' typical-only timing views are
+estimates.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` as a project row. None of them is a
+sign-off check.
+
+======================== ============================================================ =====================
+item                     figure                                                       run
+======================== ============================================================ =====================
+insertion delay          364.4 ps at the latest flop against 350 ps, after three     ``final-checks-4``
+                         tree builds to the budget in ``plan.rst``
+macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-4``
+BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``). The RTL     ``make bist-worst``
+                         fix is kept as ``tests/fixes/bist_preempt.patch`` for a
+                         later RTL release, with which the same case takes 2,574
+bad inputs               the insertion delay check fails on its good input            ``bad-inputs-4``
+                         (375.2 ps on the clock tree database), so its pass side
+                         is not shown
+======================== ============================================================ =====================
+
+CI takes longer than its 20-minute aim. The CI run of the last landing before
+this release took 2,338 s, and no dry run was made on an idle machine.
