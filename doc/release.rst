@@ -38,11 +38,11 @@ hand-off views              ``views/chalcocite_vge.lef`` and the six Liberty vie
 
 The release commit differs from bf451c0 only in documents, run records, the
 README picture and the reason text of the ``insertion_delay`` row of
-``signoff/pending``, a project row that sign-off does not judge. The GDS, netlist, SPEF
-and per-mode SDC are not committed. ``make handoff``
-rebuilds them from the final database, and ``make signoff`` builds that
-database from the committed sources first. The records of the back-end pass
-are in ``runs/back_end.rst`` (Sixth pass), the hand-off read-backs in
+``signoff/pending``, a project row that sign-off does not judge. The GDS,
+netlist, SPEF and per-mode SDC are not committed. ``make handoff`` rebuilds
+them from the final database, and ``make signoff`` builds that database from
+the committed sources first. The records of the back-end pass are in
+``runs/back_end.rst`` (Sixth pass), the hand-off read-backs in
 ``runs/handoff.rst`` and the integration figures in ``integration.rst``.
 
 Main figures
