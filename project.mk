@@ -68,18 +68,32 @@ CLOCKED_DB ?= $(FLOW_BUILD)/5_1_cts.odb
 bad-inputs:
 	scripts/bad_inputs.sh $(PLACED_DB) $(CLOCKED_DB) $(FLOORPLAN_DB)
 
-# Each step runs even after a failure, so the summary counts them all.
-CI_STEPS := model-check cases-check sort-stable function four-state flow own-checks
+# Two lanes run side by side, the flow through placement with its checks and
+# the model and RTL checks, each at THREADS, so that CI takes about as long as
+# the flow alone. Every step runs even after a failure, so the summary counts
+# them all; a step that leaves no result counts as failed.
+comma := ,
+CI_LANES := flow,own-checks model-check,cases-check,sort-stable,function,four-state
+CI_STEPS := $(subst $(comma), ,$(CI_LANES))
 
 ci:
-	@mkdir -p $(CI_LOG)
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@for lane in $(CI_LANES); do \
+		( for step in $${lane//,/ }; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOG)/$$step.log 2>&1; then \
+				result=PASS; else result=FAIL; fi; \
+			echo "$$result $$step $$(( $$(date +%s) - start )) s" > $(CI_LOG)/$$step.result; \
+		done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOG)/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); echo "PASS $$step"; tail -5 $(CI_LOG)/$$step.log; \
+		if [ -f $(CI_LOG)/$$step.result ] && grep -q '^PASS ' $(CI_LOG)/$$step.result; then \
+			passed=$$((passed + 1)); cat $(CI_LOG)/$$step.result; tail -5 $(CI_LOG)/$$step.log; \
 		else \
-			failed=$$((failed + 1)); echo "FAIL $$step"; tail -40 $(CI_LOG)/$$step.log; \
+			failed=$$((failed + 1)); cat $(CI_LOG)/$$step.result 2>/dev/null || echo "FAIL $$step, no result"; \
+			tail -40 $(CI_LOG)/$$step.log 2>/dev/null || true; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
