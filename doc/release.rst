@@ -86,5 +86,5 @@ bad inputs               the insertion delay check fails on its good input      
                          is not shown
 ======================== ============================================================ =====================
 
-CI takes longer than its 20-minute aim. The CI run of the last landing before
-this release took 2,338 s, and no dry run was made on an idle machine.
+CI takes longer than its 20-minute aim. A dry run of the release commit in a
+fresh clone with an empty HOME took 2,246 s on an otherwise idle machine.

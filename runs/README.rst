@@ -60,3 +60,18 @@ The sixth pass (``eco4-1``) adds a fourth ECO round to the fifth pass's
 databases, which the machine kept: one buffer near the middle of each net
 whose pins read over 310 ps at SS on the extraction (``back_end.rst``,
 Sixth pass).
+
+CI dry runs (``.ci/run`` in a fresh clone with an empty HOME, the machine
+otherwise idle):
+
+======== ======== ================================ ======== =================
+run      commit   CI steps                         time     flow step
+======== ======== ================================ ======== =================
+ci-dry-1 4691969  one after another                2,246 s  1,861 s
+ci-dry-2 23cc46c  two lanes side by side           1,779 s  1,772 s
+======== ======== ================================ ======== =================
+
+Both ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+the times of its step logs, and that of ``ci-dry-2`` from its result file. The checks and the flow are the same in both,
+so the flow step alone sets the time once the lanes run side by side.
+

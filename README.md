@@ -83,9 +83,14 @@ latest flop, and 25 of 52 macro lead items outside 50 to 80 ps, after three
 tree builds to the budget in `doc/plan.rst`), the BIST worst case (6,206
 cycles, the RTL fix kept as `tests/fixes/bist_preempt.patch`), and the
 insertion delay check's good input in `make bad-inputs` (`bad-inputs-4`).
-CI is over its 20-minute aim: the CI run of the last landing took 2,338 s,
-almost all in synthesis and the two timing-driven global placements, and no
-dry run was made on an idle machine.
+CI is over its 20-minute aim. Since commit 23cc46c `make ci` runs the flow
+through placement in one lane and the model, vector, sorter, function and
+four-state checks in another, each at `THREADS`. Dry runs in fresh clones with
+an empty HOME on an otherwise idle machine took 2,246 s with the steps one
+after another (commit 4691969) and 1,779 s with the two lanes (commit
+23cc46c), of which the flow lane took 1,772 s, nearly all in synthesis and
+the two timing-driven global placements. Making those faster changes the
+placed database, so it waits for the next rebuild of every stage.
 
 ## Tools
 
