@@ -72,6 +72,7 @@ ci-dry-2 23cc46c  two lanes side by side           1,779 s  1,772 s
 ======== ======== ================================ ======== =================
 
 Both ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
-the times of its step logs, and that of ``ci-dry-2`` from its result file. The checks and the flow are the same in both,
-so the flow step alone sets the time once the lanes run side by side.
+the times of its step logs, and that of ``ci-dry-2`` from its result file.
+The checks and the flow are the same in both, so the flow step alone sets
+the time once the lanes run side by side.
 
