@@ -6,8 +6,8 @@ concrete cases through it. Every fault below except S6 was fixed in the plan or 
 specification before the RTL was written. The last column names the testbench
 case (``tests/cases``) or the run that covers it. A second set of cases (S1 to
 S5) was found later by reading the plan; each held for the plan and is fixed
-in the specification. S6 was found by a testbench run on the RTL. It is fixed
-in the specification and open in the RTL.
+in the specification. S6 was found by a testbench run on the RTL and is fixed
+in the specification and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +190,12 @@ in the specification and open in the RTL.
      - A BIST packet in the second slot discards the packet ahead of it when
        that packet cannot enter the segment FIFO, and the discarded packet
        keeps its effect on the configuration and the strip count. The BIST
-       time is then at most 2,574 cycles. The RTL change is
-       ``tests/fixes/bist_preempt.patch``, for a later RTL release, so the
-       case is open.
-     - open: ``bist_late`` (a SEGMENT, a CONFIG and a STRIP_BEGIN ahead of
-       the BIST packet) run by ``scripts/bist_worst.sh``, which fails on the
-       RTL of this release
+       time is then at most 2,574 cycles.
+     - ``bist_late`` (a SEGMENT, a CONFIG and a STRIP_BEGIN ahead of the
+       BIST packet), run alone by ``scripts/bist_worst.sh`` and at the end of
+       ``bist_busy``
 
-Each serious case from R2 to R8 and S1 to S5 is also kept as a planted fault
+Each serious case from R2 to R8 and S1 to S6 is also kept as a planted fault
 in ``tests/faults``. The sign-off's ``faults`` check applies each patch to a
 copy of the project and requires the bench run named for it in
 ``signoff/chalcocite_vge.toml`` to fail, so a change that loses the fix of a
@@ -219,4 +217,6 @@ STATUS beat comes more than 6,000 cycles after its BIST packet. R1 is kept as
 a planted fault too (``tests/faults/r1_unstable_sort.patch``), which
 ``make sort-stable`` must catch.
 
-S6 has no planted fault, because its case fails on the RTL of this release.
+The S6 fault (``tests/faults/s6_bist_waits_behind_head.patch``) takes the
+discard out, so the ``bist_late`` packets at the end of ``bist_busy`` exceed
+the 6,000-cycle bound.

@@ -369,22 +369,14 @@ sign-off run ``sign-off-2`` (testbench case ``bist_busy``). With
 ``strip_ready`` low, the STATUS beat waits for the output register and then
 for the compositor, without limit.
 
-The RTL of this release does not yet follow the rule on a packet waiting
-ahead of the ``BIST`` packet (review case S6). Its controller starts only
-when the ``BIST`` packet reaches the first slot of the skid register, so a
-``BIST`` packet in the second slot waits until the binner takes another packet
-from the full segment FIFO. The binner can wait up to one sort time (about
-3,640 cycles) at a ``STRIP_BEGIN`` for a free record set, which brings the
-BIST time to about 6,210 cycles. Case ``bist_late`` sends two full strips, a
-strip of one shape and the start of a fourth full strip, with the ``BIST``
-packet placed where it lands in the second slot just as the segment FIFO
-fills. It does this three times, with a ``SEGMENT``, a ``CONFIG`` and a
-``STRIP_BEGIN`` ahead of the ``BIST`` packet. ``scripts/bist_worst.sh`` runs
-the testbench on this case with ``strip_ready`` high and measures 6,206 cycles
-for the first ``BIST`` packet, where the testbench stops. With the RTL change
-in ``tests/fixes/bist_preempt.patch`` applied to a copy, the same script
-measures 2,574 cycles for all three, and every run of
-``tests/cases/runs.txt`` passes.
+Case ``bist_late`` tests this rule. It sends two full
+strips, a strip of one shape and the start of a fourth full strip, with the
+``BIST`` packet placed where it lands in the second slot just as the segment
+FIFO fills. It does this three times, with a ``SEGMENT``, a ``CONFIG`` and a
+``STRIP_BEGIN`` ahead of the ``BIST`` packet. Without the rule the binner can
+hold the packet ahead for up to one sort time (about 3,640 cycles) at a
+``STRIP_BEGIN`` waiting for a free record set, which gives about 6,210
+cycles.
 
 Reset
 -----

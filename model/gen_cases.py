@@ -289,6 +289,10 @@ def case_bist_busy():
     case.note("bist on an idle block")
     case.send(vge.bist_packet())
     case.send_all(strip_words(19, scene(rng, 19, 512, 5)))
+    case.drain()
+
+    # the bench takes at most 12 runs, so the cases of bist_late run here too
+    late_bists(case)
     return case
 
 
@@ -363,8 +367,7 @@ def late_bist(case, rng, row, sent, ahead):
     case.send(vge.bist_packet())
 
 
-def case_bist_late():
-    case = Case("bist_late")
+def late_bists(case):
     rng = random.Random(12)
     case.note("bist behind a segment that waits for the segment fifo")
     late_bist(case, rng, 40, 160, [])
@@ -383,6 +386,11 @@ def case_bist_late():
     case.note("bist behind a strip begin that waits for the segment fifo")
     late_bist(case, rng, 60, 157, [vge.end_packet(), vge.begin_packet(64)])
     case.send_all(strip_words(65, scene(rng, 65, 512, 5)))
+
+
+def case_bist_late():
+    case = Case("bist_late")
+    late_bists(case)
     return case
 
 
@@ -789,6 +797,7 @@ CASES = [
     case_reset_strip,
     case_reset_seg,
     case_random,
+    case_bist_late,
 ]
 
 RUNS = [
@@ -806,17 +815,11 @@ RUNS = [
     "+test=random +ready=toggle +seed=11",
 ]
 
-# Cases of open review rows. Each has its own script and stays out of the
-# sign-off bench's runs until the RTL meets it.
-OPEN_CASES = [
-    case_bist_late,
-]
-
 
 def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else OUTPUT
     folder.mkdir(parents=True, exist_ok=True)
-    for make in CASES + OPEN_CASES:
+    for make in CASES:
         case = make()
         packets, beats = case.write(folder)
         print(f"{case.name}: {packets} packets, {beats} beats")

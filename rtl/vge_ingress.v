@@ -90,7 +90,15 @@ module vge_ingress (
     wire passed = fifo_valid & fifo_ready;
     wire dropped = live & ~pass & ~is_bist;
     wire bist_taken = live & is_bist;
-    wire pop = passed | dropped | bist_taken;
+
+    // A BIST packet in the second slot discards the packet ahead of it when
+    // the segment FIFO has no room, so the test never waits for the binner.
+    // The discarded packet still updates the configuration and strip count.
+    wire second_valid = read_slot ? valid_0 : valid_1;
+    wire [2:0] second_kind = read_slot ? slot_0[127:125] : slot_1[127:125];
+    wire bist_behind = second_valid & (second_kind == KIND_BIST);
+    wire flushed = live & pass & bist_behind & ~fifo_ready;
+    wire pop = passed | flushed | dropped | bist_taken;
     wire pop_0 = pop & ~read_slot;
     wire pop_1 = pop & read_slot;
 
@@ -147,7 +155,7 @@ module vge_ingress (
         if (rst) begin
             config_width <= 10'd512;
             config_fill <= 1'b0;
-        end else if (passed & is_config) begin
+        end else if ((passed | flushed) & is_config) begin
             config_width <= width;
             config_fill <= head[16];
         end
@@ -157,7 +165,7 @@ module vge_ingress (
     always @(posedge clk) begin
         if (rst)
             strips_begun <= 10'd0;
-        else if (passed & is_begin)
+        else if ((passed | flushed) & is_begin)
             strips_begun <= strips_begun + 10'd1;
     end
 

@@ -113,6 +113,10 @@ patch = "tests/faults/s5_aborted_count_capped.patch"
 fails = "bench:run/test=bist_full,ready=toggle,seed=4"
 
 [[fault]]
+patch = "tests/faults/s6_bist_waits_behind_head.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
 patch = "tests/faults/r1_unstable_sort.patch"
 command = "make sort-stable"
 says = "sorter_stable FAIL"

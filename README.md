@@ -24,16 +24,19 @@ freeze is declared.** The whole `signoff run` on the sixth pass
 `frozen`, `antenna`, `levels` and `record` have nothing to judge. The design
 is not signed off, because the project's own insertion delay check fails
 (364.4 ps at the latest flop against 350 ps, `final-checks-4`), a target that
-three tree builds to the budget have missed. The BIST worst case also misses
-its limit (6,206 cycles against 6,000), and its RTL fix waits for a later RTL
-release. Both stand in `signoff/pending`. Release 1.0 (`doc/release.rst`,
+three tree builds to the budget have missed. It stands in
+`signoff/pending`. The BIST worst case of release 1.0 misses its limit (6,206
+cycles against 6,000, review case S6). The RTL fix is in the sources since
+commit RTLFIX, where `make bist-worst` measures 2,574 cycles, and every stage
+is being rebuilt from it; until that rebuild is signed off, the figures below
+are those of the 1.0 sources. Release 1.0 (`doc/release.rst`,
 tag `v1.0`) passed `signoff run --release` (`release-1`, 12 jobs, on commit
 bf451c0): `SIGNOFF PASS` with 31 checks, `record` among them.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | strip throughput (`bench_strip_cycles`) | at most 4,096 cycles | 3,635 | `sign-off-5` |
-| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,573 on the bench; 6,206 in the worst order (case `bist_late`, missed) | `sign-off-5`; `make bist-worst` |
+| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,573 on the bench; 6,206 in the worst order (case `bist_late`, missed) on the 1.0 sources, 2,574 with the S6 fix | `sign-off-5`; `make bist-worst` |
 | BIST reports failing macro and address | macro, address, element | inverted bit and coupling fault reported | bench `test=bist_fault` (two runs) |
 | testbench, coverage | every run passes, 90% lines and branches | pass; 99.56% lines, 98.75% branches | `sign-off-5` |
 | mutants | at least 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | `sign-off-5` |
@@ -80,9 +83,10 @@ database except the insertion delay (`final-checks-4`).
 
 Open, each a row of `signoff/pending`: the insertion delay (364.4 ps at the
 latest flop, and 25 of 52 macro lead items outside 50 to 80 ps, after three
-tree builds to the budget in `doc/plan.rst`), the BIST worst case (6,206
-cycles, the RTL fix kept as `tests/fixes/bist_preempt.patch`), and the
-insertion delay check's good input in `make bad-inputs` (`bad-inputs-4`).
+tree builds to the budget in `doc/plan.rst`) and the insertion delay check's
+good input in `make bad-inputs` (`bad-inputs-4`). The BIST worst case is
+fixed in the RTL and passes `make bist-worst`; the rebuild of every stage from
+that RTL has not yet been signed off.
 CI is over its 20-minute aim. Since commit 23cc46c `make ci` runs the flow
 through placement in one lane and the model, vector, sorter, function and
 four-state checks in another, each at `THREADS`. Dry runs in fresh clones with
@@ -112,7 +116,7 @@ The test command, which `.ci/run` calls:
 | `make faults` | each review case planted back into a copy of the project must be caught |
 | `make model-check`, `make cases` | model self-checks, regenerated vectors |
 | `make sort-stable` | the sorter alone against the model's stable order (review case R1) |
-| `make bist-worst` | BIST time in the worst order (review case S6, fails on this RTL) |
+| `make bist-worst` | BIST time in the worst order (review case S6) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
 | `make timing`, `check-floorplan`, `check-constraints`, `early` | placed timing, floorplan targets, constraint checks, `signoff --early` |
 | `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `final` | back-end stages; `eco`, `eco2` and `eco3` are three ECO rounds of one script (`flow/eco.tcl`, each round's settings in `flow/backend.mk`), `eco4` buffers long nets read slow on the extraction (`flow/eco_slew.tcl`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
