@@ -7,7 +7,7 @@ RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_BUILD ?= build/flow
 # Results repeat exactly only at a fixed thread count, so the flow, CI and
 # release runs all use this one. The router and sign-off have their own.
-THREADS ?= 6
+THREADS ?= 12
 SIGNOFF_CONFIG ?= signoff/chalcocite_vge.toml
 
 FLOW_HOME ?= /opt/orfs/flow

@@ -28,7 +28,7 @@ sim:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-# review case S6, open until the RTL discards a packet waiting ahead of BIST
+# BIST time behind a packet held by the full segment FIFO (review case S6)
 bist-worst:
 	scripts/bist_worst.sh
 
@@ -68,20 +68,24 @@ CLOCKED_DB ?= $(FLOW_BUILD)/5_1_cts.odb
 bad-inputs:
 	scripts/bad_inputs.sh $(PLACED_DB) $(CLOCKED_DB) $(FLOORPLAN_DB)
 
-# Two lanes run side by side, the flow through placement with its checks and
-# the model and RTL checks, each at THREADS, so that CI takes about as long as
-# the flow alone. Every step runs even after a failure, so the summary counts
-# them all; a step that leaves no result counts as failed.
+# Two lanes run side by side, the flow through placement with its checks at
+# THREADS and the model and RTL checks at CHECK_THREADS, so that CI takes about
+# as long as the flow alone. The checks after placement run four at a time.
+# Every step runs even after a failure, so the summary counts them all; a step
+# that leaves no result counts as failed.
+CHECK_THREADS ?= 3
+CI_FLOW_LANE := flow,own-checks
+CI_CHECK_LANE := model-check,cases-check,sort-stable,function,four-state
 comma := ,
-CI_LANES := flow,own-checks model-check,cases-check,sort-stable,function,four-state
-CI_STEPS := $(subst $(comma), ,$(CI_LANES))
+CI_STEPS := $(subst $(comma), ,$(CI_FLOW_LANE) $(CI_CHECK_LANE))
 
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
-	@for lane in $(CI_LANES); do \
-		( for step in $${lane//,/ }; do \
+	@for lane in $(CI_FLOW_LANE):$(THREADS):4 $(CI_CHECK_LANE):$(CHECK_THREADS):1; do \
+		IFS=: read -r steps threads jobs <<< "$$lane"; \
+		( for step in $${steps//,/ }; do \
 			start=$$(date +%s); \
-			if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOG)/$$step.log 2>&1; then \
+			if $(MAKE) --no-print-directory -j $$jobs $$step THREADS=$$threads > $(CI_LOG)/$$step.log 2>&1; then \
 				result=PASS; else result=FAIL; fi; \
 			echo "$$result $$step $$(( $$(date +%s) - start )) s" > $(CI_LOG)/$$step.result; \
 		done ) & \

@@ -27,7 +27,7 @@ is not signed off, because the project's own insertion delay check fails
 three tree builds to the budget have missed. It stands in
 `signoff/pending`. The BIST worst case of release 1.0 misses its limit (6,206
 cycles against 6,000, review case S6). The RTL fix is in the sources since
-commit RTLFIX, where `make bist-worst` measures 2,574 cycles, and every stage
+commit 2b0a9f8, where `make bist-worst` measures 2,574 cycles, and every stage
 is being rebuilt from it; until that rebuild is signed off, the figures below
 are those of the 1.0 sources. Release 1.0 (`doc/release.rst`,
 tag `v1.0`) passed `signoff run --release` (`release-1`, 12 jobs, on commit
@@ -129,8 +129,10 @@ The test command, which `.ci/run` calls:
 | `make signoff` | builds to GDS and the hand-off views, runs the whole sign-off with `--record`, then the own checks |
 
 Thread counts are pinned, since results repeat exactly only at a fixed count:
-`THREADS` (6) for the flow and CI, `ROUTE_THREADS` (14) for the router and
-`SIGNOFF_THREADS` (12) for sign-off.
+`THREADS` (12) for the flow and CI's flow lane, `CHECK_THREADS` (3) for CI's
+other lane, `ROUTE_THREADS` (14) for the router and the ECO rounds, and
+`SIGNOFF_THREADS` (12) for sign-off. Databases built at another `THREADS`
+differ, so the sixth pass (built at 6) is not what a rebuild at 12 gives.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so CI and release runs start empty.
