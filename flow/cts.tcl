@@ -142,13 +142,13 @@ detailed_placement
 # The port's BUFx2 driver would otherwise charge the wire to the tree's root,
 # about 90 ps. A buffer on the pin leaves it a few femtofarads. Its master must
 # stay out of the tree builder's list, which skips a net that already holds one
-# of its own buffers. It is fixed in place while the tree is built, since the
+# of its own buffers, so it is the LVT one (the RVT one took 39 ps at SS). It is fixed in place while the tree is built, since the
 # tree builder otherwise moved it to the centre and left the port's driver the
 # whole wire.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set pin_y [expr {[$pin_box yMax] / double([$block getDbUnitsPerMicron]) + 2.0}]
-insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_R -location [list $pin_x $pin_y] \
+insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_L -location [list $pin_x $pin_y] \
   -buffer_name clkbuf_port -net_name clk_port
 set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 $port_buffer setPlacementStatus FIRM
@@ -158,12 +158,15 @@ set root_net [[$port_buffer findITerm Y] getNet]
 # Only the net below the port buffer gets a tree, so the gated nets stay as the
 # clones drive them. The tree builder clusters the clock gates apart from the
 # registers, as it would macros, and its default of four gates to a leaf
-# buffer gave 287 leaves and seven levels. Twelve to a leaf gave five.
+# buffer gave 287 leaves and seven levels. Twelve to a leaf gave 97 clusters,
+# which it divides three times before a region holds 15 or fewer. Twenty-four
+# within 70 um give about 50 clusters and one level less, which took the
+# latest flop from 375 to 347 ps on the same placement.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 12 -macro_clustering_max_diameter 50 -balance_levels \
+  -macro_clustering_size 24 -macro_clustering_max_diameter 70 -balance_levels \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 $port_buffer setPlacementStatus PLACED
 set_propagated_clock [all_clocks]
