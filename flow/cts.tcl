@@ -56,11 +56,14 @@ foreach iterm $macro_pins {
 # clock gates
 # A gate with many registers needed a buffer tree of its own below it, which put
 # three more levels on its branch and clocked the gate about 100 ps ahead of its
-# registers. Each gate is split into clones of at most 14 registers, each placed
-# at the centre of its registers, so that it drives them directly and its branch
-# is only the gate. Clones are SLVT ICGx5, whose clock input loads 2.2 fF.
+# registers. Each gate is split into clones of at most 14 registers that span
+# at most 50 um (half perimeter), each placed at the centre of its registers, so
+# that it drives them directly and its branch is only the gate. Clones are SLVT
+# ICGx5, whose clock input loads 2.2 fF. Clones of up to 96 um gave the latest
+# flops, with 21 ps of wire and 98 ps of slew at their clock pins.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set gate_limit 14
+set gate_span_limit 50.0
 
 proc centre {insts} {
   set sum_x 0
@@ -73,21 +76,23 @@ proc centre {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-proc split_groups {insts limit} {
-  if {[llength $insts] <= $limit} {
-    return [list $insts]
-  }
+proc split_groups {insts limit span_limit} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $insts] < 2 || ([llength $insts] <= $limit && $span <= $span_limit)} {
+    return [list $insts]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -command [list apply {{axis a b} {
     expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
   }} $axis] $insts]
-  set groups [expr {([llength $insts] + $limit - 1) / $limit}]
+  set groups [expr {max(2, ([llength $insts] + $limit - 1) / $limit)}]
   set cut [expr {([llength $insts] * ($groups / 2) + $groups - 1) / $groups}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_groups [lrange $sorted $cut end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $span_limit] \
+    [split_groups [lrange $sorted $cut end] $limit $span_limit]]
 }
 
 set gates {}
@@ -106,7 +111,7 @@ foreach gate $gates {
       lappend registers [$iterm getInst]
     }
   }
-  set groups [split_groups $registers $gate_limit]
+  set groups [split_groups $registers $gate_limit $gate_span_limit]
   $gate setLocation {*}[centre [lindex $groups 0]]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
