@@ -345,22 +345,23 @@ clock pin at SS with OCV on the routed database. The tree is built to 300 ps,
 which leaves 50 ps for routing and extraction. The budget at SS with OCV,
 stage by stage, is:
 
-================================== ====== ============================================
-stage                              budget tree of ``cts-7``, latest flop
-================================== ====== ============================================
-port, port buffer, wire to root    60     73 (10, 40 and 23)
-trunk, root to leaf buffer input   150    198 (root, three levels)
-leaf buffer and its net            40     53
-clock gate and its net             50     51
-total after the tree               300    375
+================================== ====== ========================== =============================
+stage                              budget ``cts-7``, latest flop     ``cts-11``, latest flop
+================================== ====== ========================== =============================
+port, port buffer, wire to root    60     73 (10, 40 and 23)         95 (10, 32 and 53)
+trunk, root to leaf buffer input   150    198 (root, three levels)   173 (four levels and a branch)
+leaf buffer and its net            40     53                         77
+clock gate and its net             50     51                         none (ungated register)
+total after the tree               300    375                        345
 routing and extraction             50
-================================== ====== ============================================
+================================== ====== ========================== =============================
 
 Every gated register hangs directly on a clock gate. A gate of the RTL with
-more than 14 registers is split into clones of at most 14, each placed at the
-centre of its registers, so no gate has a tree of its own below it and a gate
-is clocked about 40 ps ahead of its registers. The 125 gates of the RTL become
-1,149. Ungated registers hang on leaf buffers, which take the place of the gate
+more than 14 registers, or with registers spread over more than 50 um (half
+perimeter), is split into clones of at most 14 within 50 um, each placed at
+the centre of its registers, so no gate has a tree of its own below it and a
+gate is clocked about 40 ps ahead of its registers. The 125 gates of the RTL
+become 1,218. Ungated registers hang on leaf buffers, which take the place of the gate
 in the budget. Tree buffers and clones are SLVT.
 
 Trunk and branch nets, from the port buffer to the clock gates and the leaf
@@ -374,7 +375,12 @@ The tree of ``cts-7`` misses the budget in the trunk. The tree builder stops
 dividing a region when it holds 15 leaf clusters or fewer, so its last level
 drives up to 16 leaf buffers spread over 50 to 80 um, with input slews of 100
 to 120 ps at the leaf buffers, and costs 60 to 77 ps against about 30 ps for
-the levels above it.
+the levels above it. The tree builder takes the clock gates as a tree of their
+own. Clustered 24 to a leaf buffer within 70 um, about 50 clusters, they need
+one level less than at 12 within 50 um (97 clusters). In ``cts-11`` the latest
+gated register is then earlier than the latest ungated one, which sits on the
+register tree's four levels, and the tree as a whole is 45 ps over the 300 ps
+budget but inside the 350 ps limit.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~

@@ -31,6 +31,13 @@ eco-1    e394c23  ECO round           +2.6      0         -1.5     n/a      0   
 eco2-1   0177db5  second ECO round    +3.9      0         -0.8     n/a      0     448 hold buffers, 4 gates
 eco3-1   4225de3  third ECO round     +3.9      0         +6.1     n/a      0     4 hold buffers
 eco4-1   3d9a525  fourth ECO round    +3.9      0         +6.1     n/a      0     3 slew buffers
+synth-3  2b0a9f8  synthesis           n/a       n/a       n/a      n/a      n/a   83,293 cells, 24,446 um2
+place-5  3c1ba35  global placement    +70.3     0         +11.3    n/a      n/a   12 threads, 1,049 s
+cts-8    3c1ba35  clock tree (trial)  +2.2      0         +6.8     n/a      n/a   on place-4, 353.6 ps
+cts-9    3c1ba35  clock tree (trial)  +1.9      0         +5.2     n/a      n/a   on place-4, 346.8 ps
+cts-10   09b97c7  clock tree          +0.2      0         +6.6     n/a      n/a   365.6 ps, not kept
+cts-11   2272c85  clock tree          +3.3      0         +6.0     n/a      n/a   1,218 clock gates, 345.1 ps
+grt-7    2272c85  global route        +103.5    0         -54.7    0        n/a   1,252,428 um
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -69,10 +76,20 @@ run      commit   CI steps                         time     flow step
 ======== ======== ================================ ======== =================
 ci-dry-1 4691969  one after another                2,246 s  1,861 s
 ci-dry-2 23cc46c  two lanes side by side           1,779 s  1,772 s
+ci-dry-3 2272c85  lanes at 12 and 3 threads,       1,450 s  1,444 s
+                  checks after placement 4 at a
+                  time
 ======== ======== ================================ ======== =================
 
-Both ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
-the times of its step logs, and that of ``ci-dry-2`` from its result file.
-The checks and the flow are the same in both, so the flow step alone sets
-the time once the lanes run side by side.
+All three ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+the times of its step logs, and those of ``ci-dry-2`` and ``ci-dry-3`` from
+their result files. The checks and the flow are the same in all three, so the
+flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
+ran beside the global-route stage of the seventh pass, which held one or two
+cores, so it is not a figure from an idle machine. Its flow step took 232 s
+in synthesis, 1,050 s in placement and 143 s in the checks after placement
+(414 s one after another in ``ci-dry-2``); the other lane took 579 s. At 12
+threads placement is no faster than at 6 (1,062 s in ``ci-dry-2``), since most
+of it is the single-threaded rebuffering of the first timing-driven iteration
+(``back_end.rst``, Seventh pass).
 

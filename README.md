@@ -87,13 +87,15 @@ tree builds to the budget in `doc/plan.rst`) and the insertion delay check's
 good input in `make bad-inputs` (`bad-inputs-4`). The BIST worst case is
 fixed in the RTL and passes `make bist-worst`; the rebuild of every stage from
 that RTL has not yet been signed off.
-CI is over its 20-minute aim. Since commit 23cc46c `make ci` runs the flow
-through placement in one lane and the model, vector, sorter, function and
-four-state checks in another, each at `THREADS`. Dry runs in fresh clones with
-an empty HOME on an otherwise idle machine took 2,246 s with the steps one
-after another (commit 4691969) and 1,779 s with the two lanes (commit
-23cc46c), of which the flow lane took 1,772 s, nearly all in synthesis and
-the two timing-driven global placements. Making those faster changes the
+CI is over its 20-minute aim. `make ci` runs the flow through placement in
+one lane at `THREADS` (12) and the model, vector, sorter, function and
+four-state checks in another at `CHECK_THREADS` (3), with the checks after
+placement four at a time. The last dry run in a fresh clone with an empty
+HOME (`ci-dry-3`, commit 2272c85) took 1,450 s beside a global-route stage
+that held one or two cores, against 1,779 s for `ci-dry-2` on an idle
+machine. Its flow lane took 1,444 s, of which 1,050 s in placement, and most
+of that is the rebuffering of the first timing-driven iteration of global
+placement (`runs/back_end.rst`, Seventh pass). Changing that changes the
 placed database, so it waits for the next rebuild of every stage.
 
 ## Tools
