@@ -168,6 +168,16 @@ if {[llength $inserted] != [llength $asked]} {
   error "[llength $asked] buffers asked for, [llength $inserted] new cells"
 }
 
+# A round that buffers no net passes its input through without routing.
+if {![llength $inserted]} {
+  puts $report "no net buffered, database unchanged"
+  close $report
+  write_db $out.odb
+  file copy -force $::env(ECO_IN_SPEF) $out.spef
+  file copy -force $::env(ECO_IN_DRC) $::env(FLOW_BUILD)/reports/$::env(ECO_OUT)_drc.rpt
+  exit
+}
+
 # Only the new cells may move while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
