@@ -38,6 +38,7 @@ cts-9    3c1ba35  clock tree (trial)  +1.9      0         +5.2     n/a      n/a 
 cts-10   09b97c7  clock tree          +0.2      0         +6.6     n/a      n/a   365.6 ps, not kept
 cts-11   2272c85  clock tree          +3.3      0         +6.0     n/a      n/a   1,218 clock gates, 345.1 ps
 grt-7    2272c85  global route        +103.5    0         -54.7    0        n/a   1,252,428 um
+route-4  2272c85  detailed route      -9.6      -28.6     -89.2    n/a      0     1,038,307 um, 41.1 min
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as

@@ -317,3 +317,37 @@ The insertion delay check fails on the clock tree database (375.2 ps against
 350 ps) as on every pass since the first, so its pass side is still not
 shown; its fail side is shown by ``late_clock``. The figures equal those of
 ``bad-inputs-3`` on the third pass, apart from run times.
+
+``bad-inputs-5`` is ``make bad-inputs`` on the seventh pass's databases
+(``place-5`` and ``cts-11``), sources of commit 2272c85, run at low priority
+beside the global-route and detailed-route stages, which is why the shift
+simulation on the clock tree netlist took 2,257 s. It ended with one miss:
+
+.. code-block:: text
+
+   ok   placed chain_balance: expected pass, got pass, 4 s
+   ok   placed slvt_share: expected pass, got pass, 2 s
+   ok   placed macro_paths: expected pass, got pass, 25 s
+   ok   placed floorplan: expected pass, got pass, 105 s
+   ok   clocked chain_balance: expected pass, got pass, 26 s
+   ok   clocked scan_shift: expected pass, got pass, 2257 s
+   ok   clocked four_state: expected pass, got pass, 160 s
+   MISS clocked insertion_delay: expected pass, got fail, 43 s, 25 failing items: CHECK macro_lead_u_mem_01_clk_max_ps 88.2 80 FAIL
+   ok   scan_def_swapped scan_shift: expected fail, got fail, 799 s, 1 failing items: CHECK scan_shift_chain_2_order 2 0 FAIL
+   ok   scan_def_parity scan_shift: expected fail, got fail, 540 s, 1 failing items: CHECK scan_shift_chain_5_inversion 0 1 FAIL
+   ok   chain_cut chain_balance: expected fail, got fail, 5 s, 11 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   chain_unbalanced chain_balance: expected fail, got fail, 4 s, 8 failing items: CHECK scan_chain_balance_pct 28.57 5.00 FAIL
+   ok   chain_ends_on_sync_first chain_balance: expected fail, got fail, 5 s, 1 failing items: CHECK scan_chains_ending_on_sync_first 1 0 FAIL
+   ok   scan_out_gate_on_rst_n chain_balance: expected fail, got fail, 5 s, 2 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   scan_out_gate_on_rst_n four_state: expected fail, got fail, 170 s, 1 failing items: CHECK scan_out_unknown_cycles 1389 0 FAIL
+   ok   clock_gate_test_enable_low scan_shift: expected fail, got fail, 767 s, 3 failing items: CHECK scan_shift_chain_7_length none 2401 FAIL
+   ok   slvt_over_limit slvt_share: expected fail, got fail, 2 s, 1 failing items: CHECK slvt_share_pct 36.00 35.0 FAIL
+   ok   macro_moved macro_paths: expected fail, got fail, 42 s, 1 failing items: CHECK macro_in_setup_slack_ps -228.9 30 FAIL
+   ok   core_shrunk floorplan: expected fail, got fail, 24 s, 2 failing items: CHECK floorplan_aspect 1.697 1.60 FAIL
+   ok   late_clock insertion_delay: expected fail, got fail, 76 s, 26 failing items: CHECK insertion_delay_flops_max_ps 507.9 350 FAIL
+   1 misses
+
+The insertion delay check still fails on its good input, but now only on 25
+macro lead items. Its latest-flop item passes there (345.1 ps against
+350 ps) and fails on ``late_clock`` (507.9 ps), so that item's pass side is
+shown for the first time. The lead items outside 50 to 80 ps stay the miss.
