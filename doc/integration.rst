@@ -278,8 +278,8 @@ inverting output. The test sequence, the chain table and the scan description
 Memory BIST needs no test pins. It is started by a ``BIST`` packet on the
 segment port and reports in a STATUS beat on the strip port, as described in
 ``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-5``
-(``bench_mbist_cycles``), and up to 6,206 cycles in the worst order (see
-`Open items`_).
+(``bench_mbist_cycles``), and up to 6,206 cycles in the worst order with the
+RTL of release 1.0 (see `Open items`_).
 
 Hand-off views
 --------------
@@ -343,9 +343,10 @@ macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)  
 bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-4``
                          input (375.2 ps on the clock tree database), so its pass
                          side is not shown
-BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``), with the    ``make bist-worst``
-                         RTL fix kept as ``tests/fixes/bist_preempt.patch`` for a
-                         later RTL release (``interface.rst``, BIST time)
+BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``) with the     ``make bist-worst``
+                         RTL of release 1.0. The RTL fix is in the sources from
+                         commit 2b0a9f8 (2,574 cycles), and views built from it
+                         are not yet delivered (``interface.rst``, BIST time)
 ======================== ============================================================ ===================
 
 ``bad-inputs-4`` was made on the placed and clock tree databases

@@ -88,3 +88,14 @@ bad inputs               the insertion delay check fails on its good input      
 
 CI takes longer than its 20-minute aim. A dry run of the release commit in a
 fresh clone with an empty HOME took 2,246 s on an otherwise idle machine.
+
+After release 1.0
+-----------------
+
+The BIST fix kept as ``tests/fixes/bist_preempt.patch`` for this release is
+in the RTL from commit 2b0a9f8 (review case S6), and the patch file is gone
+from the tree. With it ``make bist-worst`` measures 2,574 cycles, and the
+bench's ``bist_busy`` run ends with the ``bist_late`` packets. The block is
+being rebuilt from that RTL (``runs/back_end.rst``, Seventh pass). Release
+1.0 and its views stay as described above until a release is made from the
+rebuild.

@@ -17,21 +17,24 @@ record-store macros in a north and a south row, the segment FIFO macros on
 the west edge and the strip FIFO macros on the east edge, and the logic in
 the band between them.
 
-**Status: not signed off; release 1.0 is made from this database. RTL
+**Status: not signed off; release 1.0 is made from the sixth pass. RTL
 freeze is declared.** The whole `signoff run` on the sixth pass
 (`sign-off-5`, `make signoff` on the sources of commit 3c10431) ends
 `SIGNOFF PASS` in `func`, `scan_shift` and `mbist`: 30 checks pass, and
-`frozen`, `antenna`, `levels` and `record` have nothing to judge. The design
-is not signed off, because the project's own insertion delay check fails
-(364.4 ps at the latest flop against 350 ps, `final-checks-4`), a target that
-three tree builds to the budget have missed. It stands in
-`signoff/pending`. The BIST worst case of release 1.0 misses its limit (6,206
-cycles against 6,000, review case S6). The RTL fix is in the sources since
-commit 2b0a9f8, where `make bist-worst` measures 2,574 cycles, and every stage
-is being rebuilt from it; until that rebuild is signed off, the figures below
-are those of the 1.0 sources. Release 1.0 (`doc/release.rst`,
+`frozen`, `antenna`, `levels` and `record` have nothing to judge. That design
+is not signed off, because the project's own insertion delay check fails on
+it (364.4 ps at the latest flop against 350 ps, and macro clock leads outside
+50 to 80 ps, `final-checks-4`). Its BIST worst case also misses its limit
+(6,206 cycles against 6,000, review case S6). Release 1.0 (`doc/release.rst`,
 tag `v1.0`) passed `signoff run --release` (`release-1`, 12 jobs, on commit
 bf451c0): `SIGNOFF PASS` with 31 checks, `record` among them.
+
+The sources have moved on since 1.0, and the seventh pass is being built
+from them (`runs/back_end.rst`, Seventh pass). The S6 fix is in the RTL (commit
+2b0a9f8, 2,574 cycles in `make bist-worst`), and the clock tree is built a
+fourth time (commits 09b97c7 and 2272c85): 263.6 to 345.1 ps at the tree
+(`cts-11`). The table below keeps the figures of the 1.0 sources until the
+seventh pass has its own sign-off run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -82,11 +85,12 @@ every sign-off check in `sign-off-5`. The own checks pass on the final
 database except the insertion delay (`final-checks-4`).
 
 Open, each a row of `signoff/pending`: the insertion delay (364.4 ps at the
-latest flop, and 25 of 52 macro lead items outside 50 to 80 ps, after three
-tree builds to the budget in `doc/plan.rst`) and the insertion delay check's
-good input in `make bad-inputs` (`bad-inputs-4`). The BIST worst case is
-fixed in the RTL and passes `make bist-worst`; the rebuild of every stage from
-that RTL has not yet been signed off.
+latest flop of the sixth pass, and 25 of 52 macro lead items outside 50 to
+80 ps, after four tree builds to the budget in `doc/plan.rst`) and the
+insertion delay check's good input in `make bad-inputs`, which on the
+seventh pass's clock tree (`bad-inputs-5`) fails only on the macro lead
+items. The BIST worst case is fixed in the RTL; the seventh pass built from
+it has no sign-off run yet.
 CI is over its 20-minute aim. `make ci` runs the flow through placement in
 one lane at `THREADS` (12) and the model, vector, sorter, function and
 four-state checks in another at `CHECK_THREADS` (3), with the checks after
