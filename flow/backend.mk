@@ -50,22 +50,17 @@ ECO_ROUNDS ?= 4
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
-# route stage's extraction. Clock sinks over 80 ps at SS (about sign-off's
-# 60 ps at TT) take a copy of their driver first, since route-4 laid three
-# clock nets round detours that put 260 flops over the 350 ps insertion limit
-# (runs/back_end.rst, seventh pass).
-ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0 CLOCK_SLEW=80
+# route stage's extraction
+ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
 # round 2, on the first round's extraction (reasons in runs/back_end.rst, fifth
 # pass): the clock gates whose register clock pins read over 65 ps at SS (the
 # pins over sign-off's 60 ps at TT read 76 to 84 ps there) take the strongest
 # gate; slew is repaired to 280 ps, since the first round's reroute left 11
 # pins at SS over 320 ps; hold keeps a margin of ECO2_HOLD_MARGIN, since 5 ps
 # left -0.96 ps at FF at sign-off; and the nets on cells beside new ones are
-# rerouted as well, since without that the router stopped on DRT-1231. That
-# reroute takes clock nets too, so their slow sinks are split again.
+# rerouted as well, since without that the router stopped on DRT-1231.
 ECO2_HOLD_MARGIN ?= 8
-ECO2 := ROUND=2 IN=5_4_eco OUT=5_5_eco2 HOLD_MARGIN=$(ECO2_HOLD_MARGIN) MAX_SLEW=280 GATE_SLEW=65 NEIGHBOURS=1 \
-	CLOCK_SLEW=80
+ECO2 := ROUND=2 IN=5_4_eco OUT=5_5_eco2 HOLD_MARGIN=$(ECO2_HOLD_MARGIN) MAX_SLEW=280 GATE_SLEW=65 NEIGHBOURS=1
 
 # round 3, on the second round's extraction: hold with a 6 ps margin and no
 # other change. The second round's reroute of the nets beside its new cells
@@ -73,7 +68,7 @@ ECO2 := ROUND=2 IN=5_4_eco OUT=5_5_eco2 HOLD_MARGIN=$(ECO2_HOLD_MARGIN) MAX_SLEW
 # endpoint at -0.8 ps at FF; 4 endpoints read under 6 ps. Only the new cells'
 # nets are rerouted, and the router's retry serves if a neighbour's pin loses
 # its access point.
-ECO3 := ROUND=3 IN=5_5_eco2 OUT=5_6_eco3 HOLD_MARGIN=6 MAX_SLEW=280 GATE_SLEW= NEIGHBOURS=0 CLOCK_SLEW=
+ECO3 := ROUND=3 IN=5_5_eco2 OUT=5_6_eco3 HOLD_MARGIN=6 MAX_SLEW=280 GATE_SLEW= NEIGHBOURS=0
 
 eco_env = $(foreach setting,$(filter-out IN=%,$(1)),ECO_$(setting)) ECO_IN=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).odb \
 	ECO_IN_SPEF=$(FLOW_BUILD)/$(call eco_get,IN,$(1)).spef ECO_IN_DRC=$(FLOW_BUILD)/reports/$(call eco_get,IN,$(1))_drc.rpt \

@@ -163,15 +163,16 @@ set root_net [[$port_buffer findITerm Y] getNet]
 # Only the net below the port buffer gets a tree, so the gated nets stay as the
 # clones drive them. The tree builder clusters the clock gates apart from the
 # registers, as it would macros, and its default of four gates to a leaf
-# buffer gave 287 leaves and seven levels. Twelve to a leaf gave 97 clusters,
-# which it divides three times before a region holds 15 or fewer. Twenty-four
-# within 70 um give about 50 clusters and one level less, which took the
-# latest flop from 375 to 347 ps on the same placement.
+# buffer gave 287 leaves and seven levels. Twelve to a leaf gave five.
+# Twenty-four within 70 um saved a level and 20 to 30 ps at the tree, but on
+# the routed database their long leaf nets and the larger skew between
+# branches needed ten times the hold repair, which the ECO round's router
+# could not route (runs/back_end.rst, seventh pass).
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 24 -macro_clustering_max_diameter 70 -balance_levels \
+  -macro_clustering_size 12 -macro_clustering_max_diameter 50 -balance_levels \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 $port_buffer setPlacementStatus PLACED
 set_propagated_clock [all_clocks]

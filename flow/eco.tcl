@@ -14,8 +14,6 @@ source [file dirname [info script]]/settings.tcl
 #                   at SS take the strongest SLVT gate (empty: none)
 #   ECO_NEIGHBOURS  1: nets on cells that abut a new, resized or moved cell
 #                   are rerouted too
-#   ECO_CLOCK_SLEW  clock sinks that read more than this at SS get a copy of
-#                   their net's driver (empty: none)
 set out $::env(FLOW_BUILD)/$::env(ECO_OUT)
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -134,81 +132,6 @@ if {$::env(ECO_GATE_SLEW) ne ""} {
       [$inst getName] $master $worst [$strong getName] [gate_pin_slew $inst]]
   }
   puts $report "[expr {[llength $swapped] / 3}] clock gates made stronger"
-}
-
-# clock nets laid round a detour
-# The router can take a clock net far round a crowded region. In route-4 a
-# leaf net of 10 flops within 50 um had 221 um of wire (155 um on M3) and 334 ps
-# of slew at its two far flops, which came 111 ps late. The sinks of such a
-# net that read more than ECO_CLOCK_SLEW at SS move to a copy of the net's
-# driver, placed at their centre and fed from the driver's own input. A net
-# whose every sink is slow is left, since its driver would keep no load.
-if {$::env(ECO_CLOCK_SLEW) ne ""} {
-  set picked {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-      continue
-    }
-    set source [$driver getInst]
-    if {![regexp {^(BUF|ICG)} [[$source getMaster] getName]]} {
-      continue
-    }
-    set slow {}
-    set sinks 0
-    set macro 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr sinks
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro 1
-      }
-      set slew [get_property [get_pins [$iterm getName]] slew_max]
-      if {$slew > $::env(ECO_CLOCK_SLEW)} {
-        lappend slow $iterm $slew
-      }
-    }
-    if {!$macro && [llength $slow] && [llength $slow] / 2 < $sinks} {
-      lappend picked $net $source $slow
-    }
-  }
-  foreach {net source slow} $picked {
-    set sum_x 0
-    set sum_y 0
-    foreach {iterm slew} $slow {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [expr {[llength $slow] / 2}]
-    set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_far$::env(ECO_ROUND)]
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $copy setPlacementStatus PLACED
-    if {[string match ICG* [[$source getMaster] getName]]} {
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$source findITerm $pin] getNet]
-      }
-      set output GCLK
-    } else {
-      [$copy findITerm A] connect [[$source findITerm A] getNet]
-      set output Y
-    }
-    set far [odb::dbNet_create $block [$net getName]_far$::env(ECO_ROUND)]
-    $far setSigType CLOCK
-    [$copy findITerm $output] connect $far
-    set worst 0
-    foreach {iterm slew} $slow {
-      $iterm disconnect
-      $iterm connect $far
-      set worst [expr {max($worst, $slew)}]
-    }
-    dict set changed [$net getName] $net
-    puts $report [format "clock net %s: %d of its sinks over %s ps at SS (worst %.1f ps) move to %s" \
-      [$net getName] $count $::env(ECO_CLOCK_SLEW) $worst [$copy getName]]
-  }
-  puts $report "[expr {[llength $picked] / 3}] clock nets split"
 }
 
 if {$::env(ECO_MAX_SLEW) ne ""} {
