@@ -40,6 +40,7 @@ cts-11   2272c85  clock tree          +3.3      0         +6.0     n/a      n/a 
 grt-7    2272c85  global route        +103.5    0         -54.7    0        n/a   1,252,428 um
 route-4  2272c85  detailed route      -9.6      -28.6     -89.2    n/a      0     1,038,307 um, 41.1 min
 eco-2    4dc0a00  ECO round (failed)  -202.4    -11558.1  -185.0   n/a      4501  6,258 hold buffers, stopped
+cts-12   d1db946  clock tree          +4.0      0         +4.7     n/a      n/a   1,218 clock gates, 353.0 ps
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
