@@ -378,10 +378,9 @@ to 120 ps at the leaf buffers, and costs 60 to 77 ps against about 30 ps for
 the levels above it. The tree builder takes the clock gates as a tree of their
 own. Clustered 24 to a leaf buffer within 70 um, about 50 clusters, they need
 one level less than at 12 within 50 um (97 clusters), and ``cts-11`` reached
-345 ps at the tree. On the routed database those longer leaf nets and the
-larger skew between branches called for about ten times the hold repair of the
-sixth pass, which the ECO round's router could not route, so the gates stay
-clustered 12 within 50 um.
+345 ps at the tree. Its routed database called for about ten times the hold
+repair of the sixth pass, which the ECO round's router could not route, so
+the gates stay clustered 12 within 50 um.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
