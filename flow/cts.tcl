@@ -164,10 +164,10 @@ set root_net [[$port_buffer findITerm Y] getNet]
 # clones drive them. The tree builder clusters the clock gates apart from the
 # registers, as it would macros, and its default of four gates to a leaf
 # buffer gave 287 leaves and seven levels. Twelve to a leaf gave five.
-# Twenty-four within 70 um saved a level and 20 to 30 ps at the tree, but its
-# routed database needed about ten times the hold repair of the sixth pass,
-# which the ECO round's router could not route (runs/back_end.rst, seventh
-# pass).
+# Twenty-four within 70 um saved a level and 20 to 30 ps at the tree, but on
+# the routed database their long leaf nets and the larger skew between
+# branches needed ten times the hold repair, which the ECO round's router
+# could not route (runs/back_end.rst, seventh pass).
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
