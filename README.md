@@ -31,10 +31,13 @@ bf451c0): `SIGNOFF PASS` with 31 checks, `record` among them.
 
 The sources have moved on since 1.0, and the seventh pass is being built
 from them (`runs/back_end.rst`, Seventh pass). The S6 fix is in the RTL (commit
-2b0a9f8, 2,574 cycles in `make bist-worst`), and the clock tree is built a
-fourth time (commits 09b97c7 and 2272c85): 263.6 to 345.1 ps at the tree
-(`cts-11`). The table below keeps the figures of the 1.0 sources until the
-seventh pass has its own sign-off run.
+2b0a9f8, 2,574 cycles in `make bist-worst`). A fourth tree build (24 clock
+gates to a leaf buffer, `cts-11`, 345.1 ps at the tree) gave a routed
+database that the first ECO round could not repair (`eco-2`: 6,258 hold
+buffers, 4,501 router violations), so the flow keeps the sixth pass's gate
+clustering, now with an LVT port buffer and gate clones within 50 um
+(`cts-12`, 272.6 to 353.0 ps at the tree). The table below keeps the figures
+of the 1.0 sources until the seventh pass has its own sign-off run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
