@@ -351,3 +351,35 @@ The insertion delay check still fails on its good input, but now only on 25
 macro lead items. Its latest-flop item passes there (345.1 ps against
 350 ps) and fails on ``late_clock`` (507.9 ps), so that item's pass side is
 shown for the first time. The lead items outside 50 to 80 ps stay the miss.
+
+``bad-inputs-6`` is the same run on ``cts-12`` (commit d1db946), which the
+seventh pass goes on from, run at low priority beside ``grt-8`` and
+``route-5``:
+
+.. code-block:: text
+
+   ok   placed chain_balance: expected pass, got pass, 4 s
+   ok   placed slvt_share: expected pass, got pass, 2 s
+   ok   placed macro_paths: expected pass, got pass, 30 s
+   ok   placed floorplan: expected pass, got pass, 21 s
+   ok   clocked chain_balance: expected pass, got pass, 4 s
+   ok   clocked scan_shift: expected pass, got pass, 577 s
+   ok   clocked four_state: expected pass, got pass, 142 s
+   MISS clocked insertion_delay: expected pass, got fail, 47 s, 26 failing items: CHECK insertion_delay_flops_max_ps 353.0 350 FAIL
+   ok   scan_def_swapped scan_shift: expected fail, got fail, 604 s, 1 failing items: CHECK scan_shift_chain_2_order 2 0 FAIL
+   ok   scan_def_parity scan_shift: expected fail, got fail, 645 s, 1 failing items: CHECK scan_shift_chain_5_inversion 0 1 FAIL
+   ok   chain_cut chain_balance: expected fail, got fail, 5 s, 11 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   chain_unbalanced chain_balance: expected fail, got fail, 5 s, 8 failing items: CHECK scan_chain_balance_pct 28.57 5.00 FAIL
+   ok   chain_ends_on_sync_first chain_balance: expected fail, got fail, 3 s, 1 failing items: CHECK scan_chains_ending_on_sync_first 1 0 FAIL
+   ok   scan_out_gate_on_rst_n chain_balance: expected fail, got fail, 4 s, 2 failing items: CHECK scan_chains_open 1 0 FAIL
+   ok   scan_out_gate_on_rst_n four_state: expected fail, got fail, 144 s, 1 failing items: CHECK scan_out_unknown_cycles 1389 0 FAIL
+   ok   clock_gate_test_enable_low scan_shift: expected fail, got fail, 686 s, 3 failing items: CHECK scan_shift_chain_7_length none 2401 FAIL
+   ok   slvt_over_limit slvt_share: expected fail, got fail, 1 s, 1 failing items: CHECK slvt_share_pct 36.00 35.0 FAIL
+   ok   macro_moved macro_paths: expected fail, got fail, 47 s, 1 failing items: CHECK macro_in_setup_slack_ps -228.9 30 FAIL
+   ok   core_shrunk floorplan: expected fail, got fail, 29 s, 2 failing items: CHECK floorplan_aspect 1.697 1.60 FAIL
+   ok   late_clock insertion_delay: expected fail, got fail, 75 s, 26 failing items: CHECK insertion_delay_flops_max_ps 503.3 350 FAIL
+   1 misses
+
+It ends with the same one miss. On ``cts-12`` the latest-flop item fails again
+on the good input (353.0 ps at the tree), and 25 macro lead items fail with
+it.
