@@ -379,8 +379,9 @@ the levels above it. The tree builder takes the clock gates as a tree of their
 own. Clustered 24 to a leaf buffer within 70 um, about 50 clusters, they need
 one level less than at 12 within 50 um (97 clusters), and ``cts-11`` reached
 345 ps at the tree. Its routed database called for about ten times the hold
-repair of the sixth pass, which the ECO round's router could not route, so
-the gates stay clustered 12 within 50 um.
+repair of the sixth pass, which the ECO round's router could not route. The
+gates stay clustered 12 within 50 um, although the seventh pass's routed
+database with that clustering calls for nearly as much.
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~

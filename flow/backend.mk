@@ -50,8 +50,9 @@ ECO_ROUNDS ?= 4
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
-# route stage's extraction
-ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
+# route stage's extraction. The nets beside new cells are rerouted too, since
+# eco-2 stopped twice on DRT-1231 with 6,375 new cells without that.
+ECO1 := ROUND=1 IN=5_3_route OUT=5_4_eco HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=1
 # round 2, on the first round's extraction (reasons in runs/back_end.rst, fifth
 # pass): the clock gates whose register clock pins read over 65 ps at SS (the
 # pins over sign-off's 60 ps at TT read 76 to 84 ps there) take the strongest

@@ -36,8 +36,11 @@ gates to a leaf buffer, `cts-11`, 345.1 ps at the tree) gave a routed
 database that the first ECO round could not repair (`eco-2`: 6,258 hold
 buffers, 4,501 router violations), so the flow keeps the sixth pass's gate
 clustering, now with an LVT port buffer and gate clones within 50 um
-(`cts-12`, 272.6 to 353.0 ps at the tree). The table below keeps the figures
-of the 1.0 sources until the seventh pass has its own sign-off run.
+(`cts-12`, 272.6 to 353.0 ps at the tree). `route-5` routes it with no
+violation; on its extraction 205 flops read over 350 ps and none over
+370 ps, and hold at FF reads -39.8 ps (TNS -7,561 ps), so its ECO rounds
+have much to repair. None has run yet. The table below keeps the figures of
+the 1.0 sources until the seventh pass has its own sign-off run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
