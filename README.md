@@ -93,10 +93,10 @@ database except the insertion delay (`final-checks-4`).
 Open, each a row of `signoff/pending`: the insertion delay (364.4 ps at the
 latest flop of the sixth pass, and 25 of 52 macro lead items outside 50 to
 80 ps, after four tree builds to the budget in `doc/plan.rst`) and the
-insertion delay check's good input in `make bad-inputs`, which on the
-seventh pass's clock tree (`bad-inputs-5`) fails only on the macro lead
-items. The BIST worst case is fixed in the RTL; the seventh pass built from
-it has no sign-off run yet.
+insertion delay check's good input in `make bad-inputs`, which fails on
+the seventh pass's clock tree too (`bad-inputs-6`, 353.0 ps and 25 lead
+items). The BIST worst case is fixed in the RTL; the seventh pass built from
+it has no ECO round and no sign-off run yet.
 CI is over its 20-minute aim. `make ci` runs the flow through placement in
 one lane at `THREADS` (12) and the model, vector, sorter, function and
 four-state checks in another at `CHECK_THREADS` (3), with the checks after
