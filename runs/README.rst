@@ -43,6 +43,7 @@ eco-2    4dc0a00  ECO round (failed)  -202.4    -11558.1  -185.0   n/a      4501
 cts-12   d1db946  clock tree          +4.0      0         +4.7     n/a      n/a   1,218 clock gates, 353.0 ps
 grt-8    d1db946  global route        +126.8    0         -38.2    0        n/a   1,219,514 um
 route-5  d1db946  detailed route      -24.3     -51.0     -39.8    n/a      0     1,017,942 um, 44.8 min
+eco-3    8de23e0  ECO round           +9.9      0         -3.9     n/a      0     1,956 hold buffers
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as

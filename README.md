@@ -38,8 +38,9 @@ buffers, 4,501 router violations), so the flow keeps the sixth pass's gate
 clustering, now with an LVT port buffer and gate clones within 50 um
 (`cts-12`, 272.6 to 353.0 ps at the tree). `route-5` routes it with no
 violation; on its extraction 205 flops read over 350 ps and none over
-370 ps, and hold at FF reads -39.8 ps (TNS -7,561 ps), so its ECO rounds
-have much to repair. None has run yet. The table below keeps the figures of
+370 ps, and hold at FF reads -39.8 ps (TNS -7,561 ps). Its first ECO round
+(`eco-3`) routes clean and leaves setup +9.9 ps at SS and hold -3.9 ps at FF;
+the later rounds and sign-off have not run. The table below keeps the figures of
 the 1.0 sources until the seventh pass has its own sign-off run.
 
 | target | limit | measured | run |
