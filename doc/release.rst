@@ -75,7 +75,7 @@ sign-off check.
 ======================== ============================================================ =====================
 item                     figure                                                       run
 ======================== ============================================================ =====================
-insertion delay          364.4 ps at the latest flop against 350 ps, after three     ``final-checks-4``
+insertion delay          364.4 ps at the latest flop against 350 ps, after three      ``final-checks-4``
                          tree builds to the budget in ``plan.rst``
 macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-4``
 BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``). The RTL     ``make bist-worst``
