@@ -1,6 +1,6 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts grt route eco eco2 eco3 eco4 final
+.PHONY: cts grt route eco eco2 eco3 eco4 eco5 final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 grt: $(FLOW_BUILD)/5_2_grt.odb
@@ -9,6 +9,7 @@ eco: $(FLOW_BUILD)/5_4_eco.odb
 eco2: $(FLOW_BUILD)/5_5_eco2.odb
 eco3: $(FLOW_BUILD)/5_6_eco3.odb
 eco4: $(FLOW_BUILD)/5_7_eco4.odb
+eco5: $(FLOW_BUILD)/5_8_eco5.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
@@ -38,15 +39,16 @@ $(FLOW_BUILD)/5_3_route.odb: private OPENROAD = openroad -no_init -no_splash -ex
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
-# Three ECO rounds on the routed database, one script (flow/eco.tcl) with the
-# settings of each round below. ECO_SPEF names a sign-off run's parasitics
+# Five ECO rounds on the routed database: rounds 1 to 3 and 5 run one script
+# (flow/eco.tcl) with the settings of each round below, round 4 runs
+# flow/eco_slew.tcl. ECO_SPEF names a sign-off run's parasitics
 # folder for the first round; without it, each round reads its input's own
 # extraction.
 ECO_SPEF ?=
 export ECO_SPEF
 # ECO_ROUNDS = N passes the database of round N through the later rounds
-# unchanged (0: the routed database through all four).
-ECO_ROUNDS ?= 4
+# unchanged (0: the routed database through all five).
+ECO_ROUNDS ?= 5
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
@@ -113,8 +115,24 @@ $(FLOW_BUILD)/5_7_eco4.odb: private OPENROAD = env $(call eco_env,$(ECO4),eco4) 
 $(FLOW_BUILD)/5_7_eco4.odb: $(FLOW_BUILD)/keys/eco4
 	$(call run_stage,eco4,flow/eco_slew.tcl)
 
+# round 5, on the fourth round's extraction: hold with a 6 ps margin and the
+# kit's own slew limits. Round 4's buffers and the 110 nets that it rerouted
+# came after the last hold repair; on the seventh pass they left one scan
+# shift endpoint (u_sorter.g_queue[3].u_queue.g_slot[5].slot_word[9], behind
+# a round 4 buffer) at +2.0 ps at FF on round 4's extraction and at -1.3 ps at
+# FF at sign-off (sign-off-6), whose extraction clocks both of its flops about
+# 10 to 15 ps later.
+ECO5 := ROUND=5 IN=5_7_eco4 OUT=5_8_eco5 HOLD_MARGIN=6 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
+
+$(FLOW_BUILD)/keys/eco5: $(FLOW_BUILD)/5_7_eco4.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,5) $(ECO5))
+
+$(FLOW_BUILD)/5_8_eco5.odb: private OPENROAD = env $(call eco_env,$(ECO5),eco5) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_8_eco5.odb: $(FLOW_BUILD)/keys/eco5
+	$(call run_stage,eco5,flow/eco.tcl)
+
 # final database, DEF and GDS
-$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_7_eco4.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_8_eco5.odb flow/final.tcl flow/settings.tcl FORCE
 	$(call KEY)
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final

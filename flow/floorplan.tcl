@@ -24,16 +24,22 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-
+# The outline was fixed at RTL freeze (the specification's die_area_um2 goal,
+# die 282.798 x 178.200 um): a core of 5,157 sites by 644 rows inside the
+# 2.16 um margin. It was sized then from the synthesized area at 54% and
+# 1.6:1, and it no longer follows the netlist: the seventh pass derived it
+# from synth-3's smaller area and its die came out at 50,327 um2, which
+# sign-off-6 failed against the goal's 50,390 to 50,400 um2.
 # The north row's M4 pins land on their tracks only when the core top is 24 nm
 # off the 48 nm M4 grid. With the 2.16 um margin that holds for a row count of 4
-# modulo 8, so the height is rounded to the nearest such count.
-set rows [expr {8 * round(($core_area / $core_width / $row_height - 4) / 8) + 4}]
+# modulo 8, as 644 is.
+set sites 5157
+set rows 644
+set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-utl::report [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::report [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.3f of the core at floorplan" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -6,6 +6,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
+# The 5,345 buffers that synthesis leaves are taken out first. Global
+# placement's first timing-driven iteration otherwise spends about 9.8 minutes
+# removing them again in its rebuffering pass, most of the stage; without them
+# that pass took 55 s, with setup +63.8 ps against +70.3 ps at SS after
+# placement and 2.9% less cell area (trial place-t4, runs/back_end.rst).
+remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains

@@ -44,6 +44,10 @@ cts-12   d1db946  clock tree          +4.0      0         +4.7     n/a      n/a 
 grt-8    d1db946  global route        +126.8    0         -38.2    0        n/a   1,219,514 um
 route-5  d1db946  detailed route      -24.3     -51.0     -39.8    n/a      0     1,017,942 um, 44.8 min
 eco-3    8de23e0  ECO round           +9.9      0         -3.9     n/a      0     1,956 hold buffers
+eco2-2   8de23e0  second ECO round    -2.0      -2.0      +0.9     n/a      382   898 hold buffers
+eco3-2   8de23e0  third ECO round     +3.6      0         +6.3     n/a      0     7 hold buffers
+eco4-2   8de23e0  fourth ECO round    +3.7      0         +2.0     n/a      0     23 slew buffers
+place-t4 403eccd  placement (trial)   +63.8     0         +13.3    n/a      n/a   remove_buffers, 419 s
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -73,6 +77,12 @@ The sixth pass (``eco4-1``) adds a fourth ECO round to the fifth pass's
 databases, which the machine kept: one buffer near the middle of each net
 whose pins read over 310 ps at SS on the extraction (``back_end.rst``,
 Sixth pass).
+
+The seventh pass (``synth-3`` onwards, with the S6 fix in the RTL) is in
+``back_end.rst``, Seventh pass. Its ECO rows read hold as the worse of SS and
+FF on each round's own extraction, and the DRC column of ``eco2-2`` is the
+count its router stalled at, which ``eco3-2`` cleared. ``place-t4`` is a
+placement trial (one line added to ``flow/place.tcl``), not part of a pass.
 
 CI dry runs (``.ci/run`` in a fresh clone with an empty HOME, the machine
 otherwise idle):
