@@ -48,6 +48,7 @@ eco2-2   8de23e0  second ECO round    -2.0      -2.0      +0.9     n/a      382 
 eco3-2   8de23e0  third ECO round     +3.6      0         +6.3     n/a      0     7 hold buffers
 eco4-2   8de23e0  fourth ECO round    +3.7      0         +2.0     n/a      0     23 slew buffers
 place-t4 403eccd  placement (trial)   +63.8     0         +13.3    n/a      n/a   remove_buffers, 419 s
+place-6  9787008  global placement    +86.4     0         +12.1    n/a      n/a   fixed outline, 575 s
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -84,8 +85,8 @@ FF on each round's own extraction, and the DRC column of ``eco2-2`` is the
 count its router stalled at, which ``eco3-2`` cleared. ``place-t4`` is a
 placement trial (one line added to ``flow/place.tcl``), not part of a pass.
 
-CI dry runs (``.ci/run`` in a fresh clone with an empty HOME, the machine
-otherwise idle):
+CI dry runs (``.ci/run`` in a fresh clone with an empty HOME; whether the
+machine was idle is said for each below):
 
 ======== ======== ================================ ======== =================
 run      commit   CI steps                         time     flow step
@@ -95,11 +96,13 @@ ci-dry-2 23cc46c  two lanes side by side           1,779 s  1,772 s
 ci-dry-3 2272c85  lanes at 12 and 3 threads,       1,450 s  1,444 s
                   checks after placement 4 at a
                   time
+ci-dry-4 9787008  as ci-dry-3, synthesis buffers   1,119 s  1,110 s
+                  removed before placement
 ======== ======== ================================ ======== =================
 
-All three ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
-the times of its step logs, and those of ``ci-dry-2`` and ``ci-dry-3`` from
-their result files. The checks and the flow are the same in all three, so the
+All four ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+the times of its step logs, and those of the later runs from
+their result files. The checks are the same in all four, so the
 flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
 ran beside the global-route stage of the seventh pass, which held one or two
 cores, so it is not a figure from an idle machine. Its flow step took 232 s
@@ -108,4 +111,14 @@ in synthesis, 1,050 s in placement and 143 s in the checks after placement
 threads placement is no faster than at 6 (1,062 s in ``ci-dry-2``), since most
 of it is the single-threaded rebuffering of the first timing-driven iteration
 (``back_end.rst``, Seventh pass).
+
+``ci-dry-4`` is the first dry run under the 20-minute aim (1,119 s). Its
+placement removes the synthesis buffers first, which took the stage from
+1,050 s to 575 s (``back_end.rst``, Seventh pass, trial ``place-t4``); the
+placement itself therefore differs from the earlier runs', and its checks
+after placement passed on it. It ran beside the own checks of
+``sign-off-6`` (the shift and four-state simulations and the insertion delay
+check, one to three cores), so it is not a figure from an idle machine
+either: its synthesis took 344 s against 232 s in ``ci-dry-3``, and the
+other lane 682 s.
 

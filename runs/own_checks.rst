@@ -383,3 +383,28 @@ seventh pass goes on from, run at low priority beside ``grt-8`` and
 It ends with the same one miss. On ``cts-12`` the latest-flop item fails again
 on the good input (353.0 ps at the tree), and 25 macro lead items fail with
 it.
+
+``final-checks-5`` is the own-check part of ``make signoff`` on the final
+database of the seventh pass (``route-5`` with ``eco-3`` and ``eco2-2`` to
+``eco4-2``, sources of commit 7161e18) with ``sign-off-6``'s SS parasitics:
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay 369.7 350 FAIL (first failing item: insertion_delay_flops_max_ps 369.7 350)
+   macro_paths 123.6 30 PASS
+   slvt_share 9.73 35.0 PASS
+   floorplan_utilization 0.540 0.54 PASS
+   floorplan_aspect 1.599 1.60 PASS
+
+The latest flop is ``u_record_store.u_mem_04.func_wdata[45]`` at 369.7 ps
+(364.4 ps on the sixth pass), the latest macro clock pin 289.9 ps, and 34 of
+52 macro lead items lie outside 50 to 80 ps (3.4 to 125.8 ps; 25 on the
+sixth pass). The floorplan check passes although the die of this pass is
+50,327 um2 against the 50,390 to 50,400 um2 that the specification fixes:
+it judges utilization and aspect, and the outline itself is judged by
+sign-off's ``goals`` check, which failed (``back_end.rst``, Sign-off of the
+seventh pass). ``make bad-inputs`` was not rerun on the final database;
+``bad-inputs-6`` ran on the same pass's placement and tree.

@@ -29,19 +29,23 @@ it (364.4 ps at the latest flop against 350 ps, and macro clock leads outside
 tag `v1.0`) passed `signoff run --release` (`release-1`, 12 jobs, on commit
 bf451c0): `SIGNOFF PASS` with 31 checks, `record` among them.
 
-The sources have moved on since 1.0, and the seventh pass is being built
-from them (`runs/back_end.rst`, Seventh pass). The S6 fix is in the RTL (commit
-2b0a9f8, 2,574 cycles in `make bist-worst`). A fourth tree build (24 clock
-gates to a leaf buffer, `cts-11`, 345.1 ps at the tree) gave a routed
-database that the first ECO round could not repair (`eco-2`: 6,258 hold
-buffers, 4,501 router violations), so the flow keeps the sixth pass's gate
-clustering, now with an LVT port buffer and gate clones within 50 um
-(`cts-12`, 272.6 to 353.0 ps at the tree). `route-5` routes it with no
-violation; on its extraction 205 flops read over 350 ps and none over
-370 ps, and hold at FF reads -39.8 ps (TNS -7,561 ps). Its first ECO round
-(`eco-3`) routes clean and leaves setup +9.9 ps at SS and hold -3.9 ps at FF;
-the later rounds and sign-off have not run. The table below keeps the figures of
-the 1.0 sources until the seventh pass has its own sign-off run.
+The sources have moved on since 1.0. The S6 fix is in the RTL (commit
+2b0a9f8, 2,574 cycles in `make bist-worst` and on the bench). The seventh
+pass was built from it and routed clean through four ECO rounds, and its
+sign-off run (`sign-off-6`, commit 7161e18) ends `SIGNOFF FAIL` on two
+checks: hold -1.3 ps at FF on one scan shift endpoint, and the die area
+goal (50,327 um2 against the 50,390 to 50,400 um2 fixed at RTL freeze,
+because the floorplan sized the core from the new, slightly smaller
+netlist). Every other sign-off check passes there, with clock slew 45.1 ps
+at TT and port register skew 38.2 ps at SS; its own checks miss the
+insertion delay again (369.7 ps, `final-checks-5`). Commit 9787008 fixes
+the outline at 282.798 x 178.200 um, adds an ECO round 5 that repairs hold
+after the slew round, and removes the synthesis buffers before global
+placement, which brings CI under its aim (`ci-dry-4`, 1,119 s). The eighth
+pass is being built from those sources; its placement (`place-6`) is done
+and the later stages have not ended (`runs/back_end.rst`, Eighth pass). The
+table below keeps the figures of the 1.0 sources (`sign-off-5`) until a
+pass of the present sources is signed off.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -80,34 +84,35 @@ sixth pass), the own checks and their bad inputs in `runs/own_checks.rst`
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the reference model, the RTL, the
-testbench, coverage, mutants and the review cases as planted faults,
-constraints for all three modes, synthesis, floorplan, power grid, scan,
-placement, a clock tree of split clock gates, global and detailed routing
-without a violation, four ECO rounds (`make eco`, `eco2`, `eco3` on
-`flow/eco.tcl`, and `eco4` on `flow/eco_slew.tcl`), the GDS, the hand-off
-views (`make handoff`, committed LEF and Liberty in `views/`), the scan
-description (`make scan-def`) and the test protocol (`doc/test.rst`), and
-every sign-off check in `sign-off-5`. The own checks pass on the final
-database except the insertion delay (`final-checks-4`).
+Closed: the specification (`doc/`), the reference model, the RTL with the
+S6 fix, the testbench, coverage, mutants and the review cases as planted
+faults (16 of 16), constraints for all three modes, synthesis, floorplan,
+power grid, scan, placement, a clock tree of split clock gates, global and
+detailed routing without a violation, the ECO rounds (`make eco` to `eco5`;
+rounds 1 to 3 and 5 on `flow/eco.tcl`, round 4 on `flow/eco_slew.tcl`), the
+GDS, the hand-off views (`make handoff`, committed LEF and Liberty in
+`views/`, written from the seventh pass), the scan description
+(`make scan-def`) and the test protocol (`doc/test.rst`). Release 1.0
+passed every sign-off check (`sign-off-5`, `release-1`). CI passes under
+its 20-minute aim (`ci-dry-4`, 1,119 s, beside other runs).
 
-Open, each a row of `signoff/pending`: the insertion delay (364.4 ps at the
-latest flop of the sixth pass, and 25 of 52 macro lead items outside 50 to
-80 ps, after four tree builds to the budget in `doc/plan.rst`) and the
-insertion delay check's good input in `make bad-inputs`, which fails on
-the seventh pass's clock tree too (`bad-inputs-6`, 353.0 ps and 25 lead
-items). The BIST worst case is fixed in the RTL; the seventh pass built from
-it has no ECO round and no sign-off run yet.
-CI is over its 20-minute aim. `make ci` runs the flow through placement in
-one lane at `THREADS` (12) and the model, vector, sorter, function and
-four-state checks in another at `CHECK_THREADS` (3), with the checks after
-placement four at a time. The last dry run in a fresh clone with an empty
-HOME (`ci-dry-3`, commit 2272c85) took 1,450 s beside a global-route stage
-that held one or two cores, against 1,779 s for `ci-dry-2` on an idle
-machine. Its flow lane took 1,444 s, of which 1,050 s in placement, and most
-of that is the rebuffering of the first timing-driven iteration of global
-placement (`runs/back_end.rst`, Seventh pass). Changing that changes the
-placed database, so it waits for the next rebuild of every stage.
+Open, each a row of `signoff/pending`:
+
+- the insertion delay: 364.4 ps at the latest flop of the sixth pass and
+  369.7 ps on the seventh, against 350 ps, with 25 and 34 of 52 macro lead
+  items outside 50 to 80 ps, after four tree builds to the budget in
+  `doc/plan.rst`;
+- the insertion delay check's good input in `make bad-inputs`, which fails
+  on every clock tree database so far (`bad-inputs-6`, 353.0 ps and 25 lead
+  items);
+- `slack` and `goals` of `sign-off-6`, whose fixes (ECO round 5, the fixed
+  outline) are in commit 9787008 and have not yet been through a sign-off
+  run.
+
+The eighth pass has no routed database yet. The views in `views/` come from
+the seventh pass's final database, whose die is smaller than the fixed
+outline, so they are not for integration; `doc/integration.rst` quotes
+release 1.0.
 
 ## Tools
 
@@ -132,7 +137,7 @@ The test command, which `.ci/run` calls:
 | `make bist-worst` | BIST time in the worst order (review case S6) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
 | `make timing`, `check-floorplan`, `check-constraints`, `early` | placed timing, floorplan targets, constraint checks, `signoff --early` |
-| `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `final` | back-end stages; `eco`, `eco2` and `eco3` are three ECO rounds of one script (`flow/eco.tcl`, each round's settings in `flow/backend.mk`), `eco4` buffers long nets read slow on the extraction (`flow/eco_slew.tcl`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
+| `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `final` | back-end stages; `eco`, `eco2`, `eco3` and `eco5` are ECO rounds of one script (`flow/eco.tcl`, each round's settings in `flow/backend.mk`), `eco4` buffers long nets read slow on the extraction (`flow/eco_slew.tcl`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
 | `make final-image`, `make clock-image`, `make power-sources` | pictures of the final layout (cells, clock wires over the cells); the IR drop feed points in `signoff/power_sources.toml` |
 | `make scan-def` | scan description of the final database, `build/scan_def/chalcocite_vge.scandef` |
 | `make final-checks` | the project's own checks on the final database |
