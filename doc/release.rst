@@ -99,3 +99,11 @@ bench's ``bist_busy`` run ends with the ``bist_late`` packets. The block is
 being rebuilt from that RTL (``runs/back_end.rst``, Seventh pass). Release
 1.0 and its views stay as described above until a release is made from the
 rebuild.
+
+The first rebuild (the seventh pass) routed clean, but its sign-off run
+(``sign-off-6``) failed on hold at FF by 1.3 ps on one endpoint and on the
+die area, which had followed the smaller netlist instead of the outline
+fixed at RTL freeze. The eighth pass keeps that outline and adds an ECO
+round for hold after the slew round (commit 9787008). The views in
+``views/`` were refreshed from the seventh pass and are not for
+integration; release 1.0's views are those of tag ``v1.0``.
