@@ -49,6 +49,8 @@ eco3-2   8de23e0  third ECO round     +3.6      0         +6.3     n/a      0   
 eco4-2   8de23e0  fourth ECO round    +3.7      0         +2.0     n/a      0     23 slew buffers
 place-t4 403eccd  placement (trial)   +63.8     0         +13.3    n/a      n/a   remove_buffers, 419 s
 place-6  9787008  global placement    +86.4     0         +12.1    n/a      n/a   fixed outline, 575 s
+cts-13   9787008  clock tree          +0.9      0         +6.7     n/a      n/a   367.6 ps, 6,254 hold buffers
+grt-9    9787008  global route        +90.3     0         -32.1    0        n/a   1,094,511 um
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
