@@ -408,3 +408,21 @@ it judges utilization and aspect, and the outline itself is judged by
 sign-off's ``goals`` check, which failed (``back_end.rst``, Sign-off of the
 seventh pass). ``make bad-inputs`` was not rerun on the final database;
 ``bad-inputs-6`` ran on the same pass's placement and tree.
+
+Eighth pass
+-----------
+
+``bad-inputs-7`` is ``make bad-inputs`` on the eighth pass's placement and
+tree (``place-6`` and ``cts-13``, commit 9787008), run at low priority
+beside ``grt-9`` and ``route-6``. It ends with the same one miss as every
+run before it: every bad input fails its check on the named item, and the
+insertion delay check fails on its good input (367.6 ps at the latest flop
+on the clock tree database, with 26 macro lead items outside 50 to 80 ps).
+The checks after placement pass on the new placement, whose synthesis
+buffers were removed before global placement.
+
+.. code-block:: text
+
+   MISS clocked insertion_delay: expected pass, got fail, 48 s, 27 failing items: CHECK insertion_delay_flops_max_ps 367.6 350 FAIL
+   ok   late_clock insertion_delay: expected fail, got fail, 66 s, 27 failing items: CHECK insertion_delay_flops_max_ps 489.3 350 FAIL
+   1 misses

@@ -42,8 +42,10 @@ insertion delay again (369.7 ps, `final-checks-5`). Commit 9787008 fixes
 the outline at 282.798 x 178.200 um, adds an ECO round 5 that repairs hold
 after the slew round, and removes the synthesis buffers before global
 placement, which brings CI under its aim (`ci-dry-4`, 1,119 s). The eighth
-pass is being built from those sources; its placement (`place-6`) is done
-and the later stages have not ended (`runs/back_end.rst`, Eighth pass). The
+pass is being built from those sources: `route-6` routes it with no
+violation (919,047 um; hold -40.5 ps at FF on its extraction), and its ECO
+rounds, views and sign-off run have not ended (`runs/back_end.rst`, Eighth
+pass). The
 table below keeps the figures of the 1.0 sources (`sign-off-5`) until a
 pass of the present sources is signed off.
 
@@ -103,13 +105,13 @@ Open, each a row of `signoff/pending`:
   items outside 50 to 80 ps, after four tree builds to the budget in
   `doc/plan.rst`;
 - the insertion delay check's good input in `make bad-inputs`, which fails
-  on every clock tree database so far (`bad-inputs-6`, 353.0 ps and 25 lead
-  items);
+  on every clock tree database so far (`bad-inputs-7` on the eighth pass,
+  367.6 ps and 26 lead items);
 - `slack` and `goals` of `sign-off-6`, whose fixes (ECO round 5, the fixed
   outline) are in commit 9787008 and have not yet been through a sign-off
   run.
 
-The eighth pass has no routed database yet. The views in `views/` come from
+The eighth pass has no sign-off run yet. The views in `views/` come from
 the seventh pass's final database, whose die is smaller than the fixed
 outline, so they are not for integration; `doc/integration.rst` quotes
 release 1.0.
