@@ -54,6 +54,7 @@ grt-9    9787008  global route        +90.3     0         -32.1    0        n/a 
 route-6  9787008  detailed route      -2.5      -2.5      -40.5    n/a      0     919,047 um, 36.3 min
 eco-4    9787008  ECO round           +4.0      0         -27.4    n/a      0     818 hold buffers
 eco2-3   9787008  second ECO round    +4.3      0         -19.6    n/a      0     571 hold buffers
+eco3-3   9787008  third ECO round     +4.3      0         -0.0     n/a      0     35 cells changed
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
