@@ -55,6 +55,7 @@ route-6  9787008  detailed route      -2.5      -2.5      -40.5    n/a      0   
 eco-4    9787008  ECO round           +4.0      0         -27.4    n/a      0     818 hold buffers
 eco2-3   9787008  second ECO round    +4.3      0         -19.6    n/a      0     571 hold buffers
 eco3-3   9787008  third ECO round     +4.3      0         -0.0     n/a      0     35 cells changed
+eco4-3   9787008  fourth ECO round    +3.9      0         -25.8    n/a      0     14 slew buffers
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
