@@ -1,6 +1,6 @@
 FINAL_BUILD := $(FLOW_BUILD)/final
 
-.PHONY: cts grt route eco eco2 eco3 eco4 eco5 final
+.PHONY: cts grt route eco eco2 eco3 eco4 eco5 eco6 final
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 grt: $(FLOW_BUILD)/5_2_grt.odb
@@ -10,6 +10,7 @@ eco2: $(FLOW_BUILD)/5_5_eco2.odb
 eco3: $(FLOW_BUILD)/5_6_eco3.odb
 eco4: $(FLOW_BUILD)/5_7_eco4.odb
 eco5: $(FLOW_BUILD)/5_8_eco5.odb
+eco6: $(FLOW_BUILD)/5_9_eco6.odb
 final: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
@@ -39,7 +40,7 @@ $(FLOW_BUILD)/5_3_route.odb: private OPENROAD = openroad -no_init -no_splash -ex
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 	$(call run_stage,route,flow/route.tcl)
 
-# Five ECO rounds on the routed database: rounds 1 to 3 and 5 run one script
+# Six ECO rounds on the routed database: rounds 1 to 3, 5 and 6 run one script
 # (flow/eco.tcl) with the settings of each round below, round 4 runs
 # flow/eco_slew.tcl. ECO_SPEF names a sign-off run's parasitics
 # folder for the first round; without it, each round reads its input's own
@@ -47,8 +48,8 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/keys/route
 ECO_SPEF ?=
 export ECO_SPEF
 # ECO_ROUNDS = N passes the database of round N through the later rounds
-# unchanged (0: the routed database through all five).
-ECO_ROUNDS ?= 5
+# unchanged (0: the routed database through all six).
+ECO_ROUNDS ?= 6
 export ECO_ROUNDS
 
 # round 1: slew to the kit's limits, setup, and hold with a 5 ps margin on the
@@ -115,14 +116,17 @@ $(FLOW_BUILD)/5_7_eco4.odb: private OPENROAD = env $(call eco_env,$(ECO4),eco4) 
 $(FLOW_BUILD)/5_7_eco4.odb: $(FLOW_BUILD)/keys/eco4
 	$(call run_stage,eco4,flow/eco_slew.tcl)
 
-# round 5, on the fourth round's extraction: hold with a 6 ps margin and the
+# round 5, on the fourth round's extraction: hold with a 10 ps margin and the
 # kit's own slew limits. Round 4's buffers and the 110 nets that it rerouted
 # came after the last hold repair; on the seventh pass they left one scan
 # shift endpoint (u_sorter.g_queue[3].u_queue.g_slot[5].slot_word[9], behind
 # a round 4 buffer) at +2.0 ps at FF on round 4's extraction and at -1.3 ps at
 # FF at sign-off (sign-off-6), whose extraction clocks both of its flops about
-# 10 to 15 ps later.
-ECO5 := ROUND=5 IN=5_7_eco4 OUT=5_8_eco5 HOLD_MARGIN=6 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
+# 10 to 15 ps later. The margin is 10 ps, not 6: on the eighth pass round 3
+# repaired hold with a 6 ps margin and its own extraction read -0.0 ps at FF
+# after the reroute (eco3-3), and sign-off's extraction read 3.3 ps less than
+# the flow's on the seventh pass.
+ECO5 := ROUND=5 IN=5_7_eco4 OUT=5_8_eco5 HOLD_MARGIN=10 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
 
 $(FLOW_BUILD)/keys/eco5: $(FLOW_BUILD)/5_7_eco4.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,5) $(ECO5))
@@ -131,8 +135,21 @@ $(FLOW_BUILD)/5_8_eco5.odb: private OPENROAD = env $(call eco_env,$(ECO5),eco5) 
 $(FLOW_BUILD)/5_8_eco5.odb: $(FLOW_BUILD)/keys/eco5
 	$(call run_stage,eco5,flow/eco.tcl)
 
+# round 6, on the fifth round's extraction: hold with a 5 ps margin, for what
+# the reroute of round 5 leaves under it (the 6 ps that eco3-3 lost). When
+# round 5 ends with every endpoint at 5 ps or more, the round finds nothing to
+# change and passes its input through without routing.
+ECO6 := ROUND=6 IN=5_8_eco5 OUT=5_9_eco6 HOLD_MARGIN=5 MAX_SLEW= GATE_SLEW= NEIGHBOURS=0
+
+$(FLOW_BUILD)/keys/eco6: $(FLOW_BUILD)/5_8_eco5.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/flow.sdc FORCE
+	$(call KEY,$(DONT_USE_CELLS) $(ROUTE_THREADS) $(call eco_rounds_upto,6) $(ECO6))
+
+$(FLOW_BUILD)/5_9_eco6.odb: private OPENROAD = env $(call eco_env,$(ECO6),eco6) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_9_eco6.odb: $(FLOW_BUILD)/keys/eco6
+	$(call run_stage,eco6,flow/eco.tcl)
+
 # final database, DEF and GDS
-$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_8_eco5.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_BUILD)/keys/final: $(FLOW_BUILD)/5_9_eco6.odb flow/final.tcl flow/settings.tcl FORCE
 	$(call KEY)
 
 $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds &: $(FLOW_BUILD)/keys/final

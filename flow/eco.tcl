@@ -1,8 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 
-# One ECO round on a routed database. The make file runs it twice, with
-# these variables set for each round:
-#   ECO_ROUND       number of this round (1 or 2); rounds above ECO_ROUNDS
+# One ECO round on a routed database. The make file runs it for rounds 1 to 3,
+# 5 and 6 (round 4 is flow/eco_slew.tcl), with these variables set for each
+# round (settings per round in flow/backend.mk):
+#   ECO_ROUND       number of this round; rounds above ECO_ROUNDS
 #                   pass their input through unchanged
 #   ECO_IN          routed database that the round reads
 #   ECO_IN_SPEF     that database's extraction

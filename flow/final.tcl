@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 
-read_db $::env(FLOW_BUILD)/5_8_eco5.odb
+read_db $::env(FLOW_BUILD)/5_9_eco6.odb
 
 # fill
 # Only the kit's fillers go in after routing, since they draw nothing on M1

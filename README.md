@@ -90,8 +90,8 @@ Closed: the specification (`doc/`), the reference model, the RTL with the
 S6 fix, the testbench, coverage, mutants and the review cases as planted
 faults (16 of 16), constraints for all three modes, synthesis, floorplan,
 power grid, scan, placement, a clock tree of split clock gates, global and
-detailed routing without a violation, the ECO rounds (`make eco` to `eco5`;
-rounds 1 to 3 and 5 on `flow/eco.tcl`, round 4 on `flow/eco_slew.tcl`), the
+detailed routing without a violation, the ECO rounds (`make eco` to `eco6`;
+rounds 1 to 3, 5 and 6 on `flow/eco.tcl`, round 4 on `flow/eco_slew.tcl`), the
 GDS, the hand-off views (`make handoff`, committed LEF and Liberty in
 `views/`, written from the seventh pass), the scan description
 (`make scan-def`) and the test protocol (`doc/test.rst`). Release 1.0
@@ -139,7 +139,7 @@ The test command, which `.ci/run` calls:
 | `make bist-worst` | BIST time in the worst order (review case S6) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
 | `make timing`, `check-floorplan`, `check-constraints`, `early` | placed timing, floorplan targets, constraint checks, `signoff --early` |
-| `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `final` | back-end stages; `eco`, `eco2`, `eco3` and `eco5` are ECO rounds of one script (`flow/eco.tcl`, each round's settings in `flow/backend.mk`), `eco4` buffers long nets read slow on the extraction (`flow/eco_slew.tcl`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
+| `make cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `eco5`, `eco6`, `final` | back-end stages; `eco`, `eco2`, `eco3`, `eco5` and `eco6` are ECO rounds of one script (`flow/eco.tcl`, each round's settings in `flow/backend.mk`), `eco4` buffers long nets read slow on the extraction (`flow/eco_slew.tcl`), and `ECO_ROUNDS=N` passes round N's database through the later rounds unchanged |
 | `make final-image`, `make clock-image`, `make power-sources` | pictures of the final layout (cells, clock wires over the cells); the IR drop feed points in `signoff/power_sources.toml` |
 | `make scan-def` | scan description of the final database, `build/scan_def/chalcocite_vge.scandef` |
 | `make final-checks` | the project's own checks on the final database |
