@@ -426,3 +426,20 @@ buffers were removed before global placement.
    MISS clocked insertion_delay: expected pass, got fail, 48 s, 27 failing items: CHECK insertion_delay_flops_max_ps 367.6 350 FAIL
    ok   late_clock insertion_delay: expected fail, got fail, 66 s, 27 failing items: CHECK insertion_delay_flops_max_ps 489.3 350 FAIL
    1 misses
+
+Ninth pass
+----------
+
+``bad-inputs-8`` is ``make bad-inputs`` on the ninth pass's placement and
+tree (commit ee3c24c; the tree equals ``cts-13`` figure for figure), run
+beside its global route and detailed route. Of its 20 lines, 19 are ``ok``:
+each of the 12 bad-input lines fails its check on the named item, and seven
+of the eight good-input lines pass. The one miss is the same as in every run before it:
+the insertion delay check fails on its good input, the clock tree database
+(367.6 ps at the latest flop, 27 failing items).
+
+.. code-block:: text
+
+   MISS clocked insertion_delay: expected pass, got fail, 28 s, 27 failing items: CHECK insertion_delay_flops_max_ps 367.6 350 FAIL
+   ok   late_clock insertion_delay: expected fail, got fail, 31 s, 27 failing items: CHECK insertion_delay_flops_max_ps 489.3 350 FAIL
+   1 misses
