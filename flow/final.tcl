@@ -1,6 +1,31 @@
 source [file dirname [info script]]/settings.tcl
 
 read_db $::env(FLOW_BUILD)/5_9_eco6.odb
+set block [ord::get_db_block]
+
+# A net that bears a port's name but does not hold that port is renamed,
+# since write_verilog writes such a name unescaped, and a netlist read back
+# then joins the net to the port. Placement leaves one: its remove_buffers
+# merged the RTL's tie of scan_out[0] with another constant load
+# (u_coverage.u_crossing.decode_offset[9]), so when the scan stitching moves
+# the port to its chain, the tie's net keeps a load and the port's name. The
+# hand-off's flat check found scan_out[0] with two drivers in the netlist
+# (the tie and the port buffer).
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net} {
+    continue
+  }
+  set name [string cat [regsub -all {[][]} [$bterm getName] _] unported]
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name exists already"
+  }
+  puts "net [$net getName] does not hold its port; renamed $name"
+  $net rename $name
+  incr renamed
+}
+puts "$renamed nets renamed"
 
 # fill
 # Only the kit's fillers go in after routing, since they draw nothing on M1
