@@ -266,6 +266,53 @@ the flat read-back gives:
 ``sign-off-5`` passes ``rebuilt`` (7 of 7) on these views. They are the views
 of release 1.0 (``doc/release.rst``).
 
+handoff-5
+---------
+
+``make -j8 views`` on the final database of the ninth pass (``route-6`` with
+ECO rounds 1 to 6, sources of commit ee3c24c) stopped on the flat read-back,
+which found the SS parasitics only partly annotated on two drivers of one
+net:
+
+.. code-block:: text
+
+   netlist build/handoff/chalcocite_vge.v: 92733 instances, 94198 nets
+   drivers without parasitics: 1 without loads (seg_data[124]), 0 with loads, 2 partly annotated
+   FAULT 2 loaded drivers without parasitics
+   FLAT FAIL, 1 faults
+
+The two drivers were the tie cell ``_134875_`` and the port buffer
+``output15721``, both on ``scan_out[0]`` in the written netlist. In the
+database they sit on two nets: the port is on ``scan_out[0]15721``, and a
+second net named ``scan_out[0]`` joins the tie to the D pin of
+``u_coverage.u_crossing.decode_offset[9]``. ``write_verilog`` wrote that
+name unescaped, so a netlist reader joins it to the port bit. The net comes
+from placement since commit 9787008: ``remove_buffers`` took out the
+synthesis buffer between the RTL tie of ``scan_out[0]`` and the port, which
+merged the tie's net, another constant load among its loads, into the port's
+net under the port's name; when the scan stitching moved the port to its
+chain, that net kept a load and so stayed. The power-grid database still has
+the buffer (``_134876_``) on the port. Commit e143a7e renames, in the final
+stage, every net that bears a port's name without holding that port (one
+here, now ``scan_out_0_unported``). The fix is in the final stage and not in
+``flow/place.tcl``, where the net arises, since a change there reruns every
+stage from placement; the intermediate databases of the ninth pass keep the
+name.
+
+The views rebuilt from the renamed final database, stamped e143a7e and
+committed in 23af102, pass every read-back (LEF, six Liberty views, flat):
+
+.. code-block:: text
+
+   netlist build/handoff/chalcocite_vge.v: 92733 instances, 94199 nets
+   drivers without parasitics: 1 without loads (seg_data[124]), 0 with loads, 0 partly annotated
+   worst slack max 3.7
+   worst slack min 22.4
+   FLAT PASS
+
+The seventh pass's views (commit 7161e18) were committed without a record
+here; they passed ``rebuilt`` in ``sign-off-6``.
+
 Clock arrival in the Liberty headers
 ------------------------------------
 
