@@ -56,6 +56,9 @@ eco-4    9787008  ECO round           +4.0      0         -27.4    n/a      0   
 eco2-3   9787008  second ECO round    +4.3      0         -19.6    n/a      0     571 hold buffers
 eco3-3   9787008  third ECO round     +4.3      0         -0.0     n/a      0     35 cells changed
 eco4-3   9787008  fourth ECO round    +3.9      0         -25.8    n/a      0     14 slew buffers
+pass-9   ee3c24c  rebuild to round 4  +3.9      0         -25.8    n/a      0     equals place-6 to eco4-3
+eco5-1   ee3c24c  fifth ECO round     +3.7      0         +6.1     n/a      0     584 cells changed
+eco6-1   ee3c24c  sixth ECO round     +3.7      0         +6.1     n/a      0     nothing to change
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -91,6 +94,11 @@ The seventh pass (``synth-3`` onwards, with the S6 fix in the RTL) is in
 FF on each round's own extraction, and the DRC column of ``eco2-2`` is the
 count its router stalled at, which ``eco3-2`` cleared. ``place-t4`` is a
 placement trial (one line added to ``flow/place.tcl``), not part of a pass.
+
+The ninth pass (``pass-9`` onwards) rebuilt every stage from the committed
+sources on an empty cache. Up to ECO round 4 each stage's report equals the
+eighth pass's (``place-6`` to ``eco4-3``) figure for figure; the row gives
+round 4's figures. Rounds 5 and 6 are new (``back_end.rst``, Ninth pass).
 
 CI dry runs (``.ci/run`` in a fresh clone with an empty HOME; whether the
 machine was idle is said for each below):
