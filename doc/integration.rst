@@ -6,24 +6,26 @@ Chalcocite-VGE (``chalcocite_vge``) is one flat hard block with one clock,
 and the layer compositor, which faces its east edge. Its ports, packets, beats
 and reset behaviour are specified in ``interface.rst``.
 
-The figures below come from the final database of the sixth back-end pass,
-which is the detailed route ``route-3`` with the ECO rounds ``eco-1``,
-``eco2-1``, ``eco3-1`` and ``eco4-1``. The hand-off views in ``views/`` were
-written from that database (stamp 3d9a525). The whole sign-off run
-``sign-off-5`` was made on it with the sources of commit 3c10431, and
-``make signoff`` then ran the project's own checks on it as
-``final-checks-4``. ``sign-off-5`` ends ``SIGNOFF PASS`` with 30 checks
-passing. The own insertion delay check still fails and the BIST worst case
-misses its limit, so the block is not signed off against every target. The
-open items are listed at the end. Figures that rest on the SRAM macros'
-typical-only timing views are marked as estimates.
+The figures below come from the final database of the ninth back-end pass,
+which is the detailed route ``route-6`` with ECO rounds 1 to 6, built from
+the flow sources of commit e143a7e. Rounds 1 to 4 of that pass repeat the
+figures of ``eco-4``, ``eco2-3``, ``eco3-3`` and ``eco4-3``, and rounds 5
+and 6 are ``eco5-1`` and ``eco6-1``. The hand-off views in ``views/`` were
+written from that database (stamp e143a7e) and committed in 23af102. The
+whole sign-off run ``sign-off-8`` was made on it with the sources of commit
+f786ebe, and ``make signoff`` then ran the project's own checks on it as
+``final-checks-6``. ``sign-off-8`` ends ``SIGNOFF PASS`` with 30 checks
+passing. The own insertion delay check still fails, so the block is not
+signed off against every target. The open items are listed at the end.
+Figures that rest on the SRAM macros' typical-only timing views are marked
+as estimates.
 
 Outline
 -------
 
 The outline is fixed at RTL freeze (``plan.rst``, RTL freeze). The origin is
 the die's south-west corner, and the coordinates below are for the block
-placed in R0.
+placed in R0. ``sign-off-8`` reports the die and core below.
 
 ============ ======================= ==============
 outline      size                    area
@@ -85,8 +87,8 @@ Routing layers and keep-outs
 ----------------------------
 
 The block routes its signals on M2 to M7, with the clock trunk and branch
-nets on M5 to M7. In ``sign-off-5`` the routed wire lies on M2 to M7 only
-(15,900 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
+nets on M5 to M7. In ``sign-off-8`` the routed wire lies on M2 to M7 only
+(13,366 um of it on M7) and none on M1, M8 or M9. M8 and M9 belong to the SoC
 power grid.
 
 The LEF abstract covers M1 to M7 with one obstruction over the whole die, so
@@ -101,42 +103,56 @@ Clock
 ``clk`` enters at the south centre and drives one port buffer. The flattener
 and the compositor are built to an insertion delay of 350 ps, which is also
 the block's limit at every flop and macro clock pin at SS with OCV. The block
-misses that limit at its flops by 14.4 ps.
+misses that limit at its flops by 6.0 ps.
 
 ========================================= ===================== ==================
 figure                                    value                 run
 ========================================= ===================== ==================
-latest flop clock pin, SS                 364.4 ps              ``final-checks-4``
-latest macro clock pin, SS                311.6 ps              ``final-checks-4``
-mean clock arrival at the registers, SS   285.8 ps              ``sign-off-5``
-mean clock arrival at the registers, TT   231.2 ps              ``sign-off-5``
-mean clock arrival at the registers, FF   203.0 ps              ``sign-off-5``
-segment port registers, SS                273.3 to 294.6 ps     ``sign-off-5``
-strip port registers, SS                  275.8 to 309.7 ps     ``sign-off-5``
+latest flop clock pin, SS                 356.0 ps              ``final-checks-6``
+latest macro clock pin, SS                280.7 ps              ``final-checks-6``
+mean clock arrival at the registers, SS   280.2 ps              ``sign-off-8``
+mean clock arrival at the registers, TT   229.7 ps              ``sign-off-8``
+mean clock arrival at the registers, FF   204.0 ps              ``sign-off-8``
+segment port registers, SS                270.2 to 287.0 ps     ``sign-off-8``
+strip port registers, SS                  268.0 to 296.0 ps     ``sign-off-8``
+scan input registers, SS                  281.2 to 308.5 ps     ``sign-off-8``
 ========================================= ===================== ==================
 
-The latest flop is the read data flop ``rdata[31]`` of the strip FIFO macro
-``u_strip_fifo.u_mem_20`` near the east edge, and the latest macro clock pin
-is that of ``u_record_store.u_mem_15``. Port timing depends on the port
-registers alone, whose arrivals are given above.
+The latest flop is ``slot_word[14]`` of slot 2 in the sorter queue
+``u_sorter.g_queue[3]``, and the latest macro clock pin is that of
+``u_record_store.u_mem_12`` in the south row. Port timing depends on the port
+registers alone, whose arrivals are given above. The scan input registers
+are the first flops of the 8 chains, which ``func`` times from ``scan_in``.
 
 The arrivals above are taken with a ``BUFx2_ASAP7_75t_R`` driving the
 ``clk`` pin, which is the driver that the budgets assume (`Port timing`_).
 
 The Liberty views are written with the clock tree propagated, and each header
 states the arrivals of the database that it was written from. The ``func``
-view at SS gives 168.0 to 345.4 ps, from the earliest early arrival to the
-latest late one, and a mean of 269.5 ps. That mean is 16.3 ps below the one of
-``sign-off-5``, although both name the same reference pin. The views are
-written without the SDC's driving cell, so their arrivals count from an
-undriven ``clk`` pin. With the ``BUFx2_ASAP7_75t_R`` put back on ``clk``, the
-view's session gives every register exactly 16.33 ps more and a mean of
-285.8 ps, as sign-off does (``runs/handoff.rst``, Clock arrival in the
-Liberty headers). About half of it is the driver's own delay and half the
-slower edge into the port buffer. The SoC's own clock driver takes the place
-of this part when the block is timed through its Liberty view. The smaller
-gaps at TT (220.4 against 231.2 ps) and FF (195.4 against 203.0 ps) are
-likely of the same cause, but were not measured.
+view at SS gives 166.0 to 338.6 ps, from the earliest early arrival to the
+latest late one, and a mean of 265.1 ps. That mean is 15.1 ps below the one of
+``sign-off-8``, although both name the same reference pin
+(``u_binner.u_walk.u_divider.stage_valid[1][1]$_DFFE_PP_/CLK``). The views
+are written without the SDC's driving cell, so their arrivals count from an
+undriven ``clk`` pin.
+
+The gap was measured for the present views in OpenROAD sessions outside the
+flow, one a corner. Each read the final database, that corner's hand-off
+parasitics and the views' own constraints
+(``build/handoff/sdc/model_func.sdc``), and then put the
+``BUFx2_ASAP7_75t_R`` back on ``clk``. At SS the late arrival at each of the
+19,223 register and macro clock pins then rises by exactly 17.4 ps. Of that,
+10.0 ps is the driver's own delay at the pin and 7.4 ps the port buffer
+``clkbuf_port16064``, which is slower on the driver's edge than on the sharp
+edge of an undriven pin. The early arrival rises by less (12.8 ps at the
+reference pin), so the mean, which is taken midway between early and late,
+rises by 15.1 ps to 280.2 ps, as in ``sign-off-8``. The driver closes the smaller gaps at TT (219.7 against
+229.7 ps) and FF (197.0 against 204.0 ps) in the same way, to the sign-off
+means within 0.01 ps. The SoC's own clock driver takes the place
+of this part when the block is timed through its Liberty view.
+``runs/handoff.rst`` (Clock arrival in the Liberty headers) records the first
+such measurement, on the sixth pass's views (stamp 3d9a525), where the gap
+was 16.3 ps at SS.
 
 Port timing
 -----------
@@ -144,9 +160,9 @@ Port timing
 Port budgets count from the mean clock arrival at the block's registers. Each
 mode's SDC takes that reference from the sign-off helper ``at_mean_arrival``,
 which names the register clock pin nearest the mean at every corner as
-``-reference_pin``. In ``sign-off-5`` this was
-``u_binner.u_walk.u_divider.stage_tag[0][1]$_DFFE_PN_/CLK`` at 285.8 ps at SS,
-which the ``func`` SDC of the hand-off also names. An
+``-reference_pin``. In ``sign-off-8`` this was
+``u_binner.u_walk.u_divider.stage_valid[1][1]$_DFFE_PP_/CLK`` at 280.2 ps at
+SS, which the ``func`` SDC of the hand-off also names. An
 input budget of 450 ps is the time from the clock edge at that reference to
 the data at the block's pin, and an output budget of 400 ps is the time that
 the outside takes from the pin to its capturing register. The minimum delay
@@ -154,40 +170,45 @@ is 0 each way. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input,
 ``clk`` included, and 10 fF on each output. A weaker driver or a larger load
 must be timed at the top with the block's Liberty.
 
-In ``sign-off-5`` every port path meets its budget at SS, TT and FF in every
+In ``sign-off-8`` every port path meets its budget at SS, TT and FF in every
 mode. The worst slacks, setup at SS and hold at FF, are:
 
 =================== ============= =============== ===========================
 port                setup, SS     hold, FF        mode
 =================== ============= =============== ===========================
-``seg_data``        +226.3 ps     +16.9 ps        ``func``
-``seg_valid``       +22.0 ps      +27.8 ps        ``func``
-``strip_ready``     +30.5 ps      +24.9 ps        ``func``
-``seg_ready``       +344.3 ps     +94.5 ps        ``func``
-``strip_valid``     +318.9 ps     +103.5 ps       ``func``
-``strip_data``      +220.5 ps     +55.9 ps        ``func``
-``scan_in``         +5,703.1 ps   +16.0 ps        ``scan_shift``
-``scan_out``        +5,676.1 ps   +66.5 ps        ``scan_shift``
+``seg_data``        +234.4 ps     +22.1 ps        ``func``
+``seg_valid``       +143.1 ps     +9.2 ps         ``func``
+``strip_ready``     +46.7 ps      +50.2 ps        ``func``
+``seg_ready``       +382.4 ps     +73.6 ps        ``func``
+``strip_valid``     +317.1 ps     +102.4 ps       ``func``
+``strip_data``      +230.6 ps     +61.2 ps        ``func``
+``scan_in``         +5,682.8 ps   +6.5 ps         ``scan_shift``
+``scan_out``        +5,692.3 ps   +82.1 ps        ``scan_shift``
 =================== ============= =============== ===========================
 
-Each figure is the worst slack among the endpoints of ``sign-off-5`` whose
+Each figure is the worst slack among the endpoints of ``sign-off-8`` whose
 worst path starts at that input or ends at that output, read from the timing
 output of each mode and corner. ``mbist`` gives the same figures as ``func``.
-A port path that is not the worst one at its register is not seen this way. ``seg_valid`` is the
-tightest input, on the enable of a clone of the ingress slot clock gate
-(``u_ingress.u_gate_slot_1.u_icg_clone_9``), because a clock gate's enable is
-checked against the gate's own clock, which arrives ahead of the registers
-behind it. ``strip_ready`` comes next, because it drives the load enable of
-the 161 flops of the output register without a flop in between
-(``interface.rst``, Ports).
+A port path that is not the worst one at its register is not seen this way.
+``strip_ready`` is the tightest input for setup, at the output register's
+``strip_data[124]`` flop, because it drives the load enable of the 161 flops
+of that register without a flop in between (``interface.rst``, Ports).
+``seg_valid`` comes next, on the enable of a clone of the ingress slot clock
+gate (``u_ingress.u_gate_slot_1.u_icg_clone_4``), because a clock gate's
+enable is checked against the gate's own clock, which arrives ahead of the
+registers behind it. For hold the tightest inputs are ``scan_in`` (the first
+flop of chain 0) and ``seg_valid`` (the ingress flop ``write_slot``).
 
 Sign-off also holds each port register within 50 ps of the mean arrival
-(check ``clocks``, port register skew). In ``sign-off-5`` all 446 port
-registers of ``func`` meet it at SS, TT and FF. The farthest is the flop of
-``strip_data[22]``, 23.8 ps late at SS (309.7 ps), 22.5 ps at TT and 22.0 ps
-at FF. The per-register figures are read from the timing output of
-``sign-off-5``, and each register is counted with the port of the worst path
-at its pins.
+(check ``clocks``, port register skew). In ``sign-off-8`` all 446 port
+registers of ``func`` meet it at SS, TT and FF. The farthest is
+``u_binner.u_clip.u_divider.stage_bits[1][162]``, the first flop of chain 4,
+whose worst path in ``func`` starts at ``scan_in[4]``. It is 28.2 ps late at
+SS (308.5 ps), 27.4 ps at TT and 28.3 ps at FF. Among the registers of the
+data ports the farthest are the output flops of ``strip_data[61]``,
+``strip_data[68]`` and ``strip_data[96]``, 15.8 ps late at SS (296.0 ps).
+The per-register figures are read from the timing output of ``sign-off-8``,
+and each register is counted with the port of the worst path at its pins.
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -195,8 +216,8 @@ SRAM timing views
 The kit's SRAM macros have typical-only Liberty views. The SDC of each mode
 derates their cell arcs by 10%, early and late, in place of the 5% OCV on the
 rest of the block. Figures that rest on these views are estimates. The macro
-paths have +198.4 ps of setup slack in and +673.3 ps out in ``func`` at SS
-(``final-checks-4``, estimate), against the 30 ps that the specification
+paths have +212.4 ps of setup slack in and +693.7 ps out in ``func`` at SS
+(``final-checks-6``, estimate), against the 30 ps that the specification
 requires. No port path passes through a macro.
 
 Reset
@@ -217,7 +238,7 @@ being offered on the strip port is withdrawn (``interface.rst``, Reset).
 In ``func`` and ``mbist`` the path from ``rst_n`` to the synchronizer is
 bounded by one period (``set_max_delay -ignore_clock_latency``) and has no
 hold requirement, because the synchronizer takes an edge at any time. Its
-slack is +116.6 ps at SS in ``sign-off-5``. In scan test ``test_mode`` bypasses
+slack is +162.4 ps at SS in ``sign-off-8``. In scan test ``test_mode`` bypasses
 the synchronizer, and ``rst_n`` may change only while ``clk`` is stopped
 (``test.rst``, Reset in scan test).
 
@@ -250,10 +271,10 @@ feed points, and the IR figure must then be made again.
 ================================ ==================================== ===============
 figure                           value                                run
 ================================ ==================================== ===============
-power, TT, on the workload       131.0 mW, 101.8 mW of it in the      ``sign-off-5``
+power, TT, on the workload       131.2 mW, 101.8 mW of it in the      ``sign-off-8``
                                  macros (estimate)
-static drop, VDD                 1.90% (13.3 mV, estimate)            ``sign-off-5``
-static drop, VSS                 2.03% (14.2 mV, estimate)            ``sign-off-5``
+static drop, VDD                 1.90% (13.3 mV, estimate)            ``sign-off-8``
+static drop, VSS                 2.03% (14.2 mV, estimate)            ``sign-off-8``
 ================================ ==================================== ===============
 
 The sign-off configuration adds 1.5 mW to each ``fakeram_256x64`` and 1.0 mW
@@ -270,16 +291,16 @@ south edge beside ``clk`` and ``rst_n``. In ``func`` and ``mbist``
 ``scan_en`` and ``test_mode`` must be tied to 0. In scan test ``test_mode`` is
 1 throughout, and the chains shift at 100 MHz while ``scan_en`` is 1. The 8
 chains hold 2,400 to 2,401 flops each, and the shift simulation passes on all 8
-chains of the final netlist (``final-checks-4``). ``scan_out`` is 0 while
+chains of the final netlist (``final-checks-6``). ``scan_out`` is 0 while
 ``test_mode`` is 0. Chains invert, since the scan flops have only an
 inverting output. The test sequence, the chain table and the scan description
 (``make scan-def``, a DEF ``SCANCHAINS`` file) are given in ``test.rst``.
 
 Memory BIST needs no test pins. It is started by a ``BIST`` packet on the
 segment port and reports in a STATUS beat on the strip port, as described in
-``interface.rst``, Memory BIST. It takes 2,573 cycles in ``sign-off-5``
-(``bench_mbist_cycles``), and up to 6,206 cycles in the worst order with the
-RTL of release 1.0 (see `Open items`_).
+``interface.rst``, Memory BIST. It takes 2,574 cycles in ``sign-off-8``
+(``bench_mbist_cycles``), and as many in the worst order, behind a full FIFO
+(``make bist-worst``, case ``bist_late``).
 
 Hand-off views
 --------------
@@ -316,51 +337,51 @@ hand-off then reads its views back: each Liberty view under a small top, the
 abstract beside the kit's LEFs, and the netlist with its SS parasitics and the
 ``func`` constraints. ``make views`` copies the abstract and the Liberty views
 into ``views/``. The views there were written from the final database
-described here (stamp 3d9a525) and committed in 3c10431, and the check
-``rebuilt`` of ``sign-off-5`` finds them equal to the build in
-``build/handoff`` (7 of 7 items). The read-backs of that build pass, and the
-flat one gives +3.9 ps setup and +27.0 ps hold at SS. ``runs/handoff.rst``
-records the builds of the earlier passes (``handoff-1`` to ``handoff-3``)
-and the measurement of the clock arrival in the headers.
+described here (stamp e143a7e) and committed in 23af102, and the check
+``rebuilt`` of ``sign-off-8`` finds them equal to the build in
+``build/handoff`` (7 of 7 items). The read-backs of that build
+(``handoff-5``) pass, and the flat one gives +3.7 ps setup and +22.4 ps hold
+at SS. ``runs/handoff.rst`` records ``handoff-5``, the builds of the earlier
+passes (``handoff-1`` to ``handoff-4``) and the measurement of the clock
+arrival in the headers of the sixth pass's views.
 
 Open items
 ----------
 
-``sign-off-5`` ends ``SIGNOFF PASS``: 30 checks pass, and ``frozen``,
-``antenna``, ``levels`` and ``record`` have nothing to judge. The pin slew
-item of ``sign-off-4`` is closed. The fourth ECO round buffered the long
-write data nets, and the worst pin reads 307.8 ps at SS in ``sign-off-5``
-against the 320 ps limit. Of the own checks in ``final-checks-4`` only the
-insertion delay check fails, both on the latest flop and on the macro clock
-lead. Each row below stands in ``signoff/pending``, the macro clock lead
-under the insertion delay check.
+``sign-off-8`` ends ``SIGNOFF PASS``: 30 checks pass, and ``frozen``,
+``antenna``, ``levels`` and ``record`` have nothing to judge. Its worst pin
+slew reads 310.1 ps at SS against the 320 ps limit, at the scan input of
+``u_sorter.g_queue[2].u_queue.g_slot[5].slot_word[22]``. Of the own checks
+in ``final-checks-6`` only the insertion delay check fails, both on the
+latest flop and on the macro clock lead. Each row below stands in
+``signoff/pending``, the macro clock lead under the insertion delay check.
 
 ======================== ============================================================ ===================
 item                     figure                                                       run
 ======================== ============================================================ ===================
-insertion delay          364.4 ps at the latest flop against 350 ps                   ``final-checks-4``
-macro clock lead         25 of 52 items outside 50 to 80 ps (-3.2 to 131.8 ps)        ``final-checks-4``
-bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-4``
-                         input (375.2 ps on the clock tree database), so its pass
+insertion delay          356.0 ps at the latest flop against 350 ps                   ``final-checks-6``
+macro clock lead         27 of 52 items outside 50 to 80 ps (23.9 to 122.4 ps)        ``final-checks-6``
+bad inputs               one miss: the insertion delay check fails on its good        ``bad-inputs-8``
+                         input (367.6 ps on the clock tree database), so its pass
                          side is not shown
-BIST behind a full FIFO  6,206 cycles against 6,000 (case ``bist_late``) with the     ``make bist-worst``
-                         RTL of release 1.0. The RTL fix is in the sources from
-                         commit 2b0a9f8 (2,574 cycles), and views built from it
-                         are not yet delivered (``interface.rst``, BIST time)
 ======================== ============================================================ ===================
 
-``bad-inputs-4`` was made on the placed and clock tree databases
-(``4_place.odb`` and ``5_1_cts.odb``), which the fourth ECO round leaves
-alone.
+``bad-inputs-8`` was made on the ninth pass's placed and clock tree databases
+(``4_place.odb`` and ``5_1_cts.odb``), which the ECO rounds leave alone.
+
+The BIST worst case of release 1.0 (6,206 cycles against 6,000 behind a full
+FIFO) is no longer open. The S6 fix is in the RTL since commit 2b0a9f8, and
+the ninth pass was built from it, so the worst order takes the same 2,574
+cycles as the bench (`Test`_).
 
 The hand-off leaves these points unchecked:
 
 - Hold at the outputs through a Liberty view is optimistic, because the view
   holds only the late clock-to-output arc. The header of each view states the
-  margin to keep (82.0 ps in the ``func`` view at SS).
-- The setup and hold arcs at the inputs read 21 to 33 ps better than flat
-  timing at SS in the read-back of the sixth pass's views, inside the 35 ps
-  that the read-back allows. The cause has not been traced.
+  margin to keep (81.3 ps in the ``func`` view at SS).
+- The setup and hold arcs at the inputs read 17 to 33 ps better than flat
+  timing at SS in the read-back of the ninth pass's views (``handoff-5``),
+  inside the 35 ps that the read-back allows. The cause has not been traced.
 - Only the ``func`` constraints are read back with the netlist and SPEF.
   The ``mbist`` and ``scan_shift`` files are written the same way and not
   read back.

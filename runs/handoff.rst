@@ -313,6 +313,18 @@ committed in 23af102, pass every read-back (LEF, six Liberty views, flat):
 The seventh pass's views (commit 7161e18) were committed without a record
 here; they passed ``rebuilt`` in ``sign-off-6``.
 
+Three OpenROAD sessions outside the flow (2 threads each, one corner each,
+scripts kept outside the repository) measured the clock arrival gap of
+these views, as was done for the sixth pass below. Each read the final
+database, that corner's hand-off SPEF and ``model_func.sdc``, and then put
+the ``BUFx2_ASAP7_75t_R`` back on ``clk``. At SS the late arrival at each of
+the 19,223 clock pins rose by exactly 17.4 ps (10.0 ps at the driver, 7.4 ps
+at the port buffer ``clkbuf_port16064``), the early arrival at the reference
+pin by 12.8 ps, and the mean from the header's 265.1 ps to 280.2 ps, which
+``sign-off-8`` gives. At TT and FF the means came to ``sign-off-8``'s within
+0.01 ps (229.7 and 204.0 ps). The early arrival was read at the reference
+pin only.
+
 Clock arrival in the Liberty headers
 ------------------------------------
 
