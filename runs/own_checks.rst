@@ -430,6 +430,29 @@ buffers were removed before global placement.
 Ninth pass
 ----------
 
+``final-checks-6`` is ``make final-checks`` on the ninth pass's final
+database with ``sign-off-8``'s SS parasitics, run by the same ``make
+signoff`` (commit f786ebe). Every check passes except the insertion delay:
+
+.. code-block:: text
+
+   chain_balance 0.04 5.00 PASS
+   scan_shift 8 8 PASS
+   four_state 0 0 PASS
+   insertion_delay 356.0 350 FAIL (first failing item: insertion_delay_flops_max_ps 356.0 350)
+   macro_paths 212.4 30 PASS
+   slvt_share 10.28 35.0 PASS
+   floorplan_utilization 0.539 0.54 PASS
+   floorplan_aspect 1.602 1.60 PASS
+
+The latest flop is ``u_sorter.g_queue[3].u_queue.g_slot[2].slot_word[14]``
+at 356.0 ps, the best figure of any pass so far (364.4 ps on the sixth,
+369.7 ps on the seventh), and the latest macro clock pin
+``u_record_store.u_mem_12.u_macro/clk`` at 280.7 ps. 27 of 52 macro lead
+items lie outside 50 to 80 ps (23.9 to 122.4 ps). Macro path setup slack is
++212.4 ps in and +693.7 ps out (estimate). The die of this pass is the fixed
+outline (50,394.6 um2 in ``sign-off-8``'s goals check).
+
 ``bad-inputs-8`` is ``make bad-inputs`` on the ninth pass's placement and
 tree (commit ee3c24c; the tree equals ``cts-13`` figure for figure), run
 beside its global route and detailed route. Of its 20 lines, 19 are ``ok``:

@@ -10,111 +10,95 @@ and full scan.
 
 ![routed design with its clock tree](runs/images/final_clock.png)
 
-The picture is the final database of the sixth pass (`route-3` with the ECO
-rounds `eco-1`, `eco2-1`, `eco3-1` and `eco4-1`, sources of commit 3c10431),
-drawn by `make clock-image`: the clock wires over the placed cells, the 16
-record-store macros in a north and a south row, the segment FIFO macros on
-the west edge and the strip FIFO macros on the east edge, and the logic in
-the band between them.
+The picture is the final database of the ninth pass (`route-6` with ECO
+rounds 1 to 6, flow sources of commit e143a7e), drawn by `make clock-image`:
+the clock wires over the placed cells, the 16 record-store macros in a north
+and a south row, the segment FIFO macros on the west edge and the strip FIFO
+macros on the east edge, and the logic in the band between them.
 
-**Status: not signed off; release 1.0 is made from the sixth pass. RTL
-freeze is declared.** The whole `signoff run` on the sixth pass
-(`sign-off-5`, `make signoff` on the sources of commit 3c10431) ends
+**Status: SIGNOFF PASS on the present sources; not signed off against every
+target, because the own insertion delay check fails.** The whole sign-off run
+on the ninth pass (`sign-off-8`, `make signoff` on commit f786ebe) ends
 `SIGNOFF PASS` in `func`, `scan_shift` and `mbist`: 30 checks pass, and
-`frozen`, `antenna`, `levels` and `record` have nothing to judge. That design
-is not signed off, because the project's own insertion delay check fails on
-it (364.4 ps at the latest flop against 350 ps, and macro clock leads outside
-50 to 80 ps, `final-checks-4`). Its BIST worst case also misses its limit
-(6,206 cycles against 6,000, review case S6). Release 1.0 (`doc/release.rst`,
-tag `v1.0`) passed `signoff run --release` (`release-1`, 12 jobs, on commit
-bf451c0): `SIGNOFF PASS` with 31 checks, `record` among them.
+`frozen`, `antenna`, `levels` and `record` have nothing to judge. Its own
+checks (`final-checks-6`) pass except the insertion delay, 356.0 ps at the
+latest flop against 350 ps, with 27 of 52 macro clock lead items outside 50
+to 80 ps. Four tree builds to the budget in `doc/plan.rst` have missed that
+target, so it stays a listed miss. The ninth pass is the block with the S6
+fix (BIST worst case 2,574 cycles) and the outline fixed at RTL freeze.
+Release 1.0 (tag `v1.0`, sixth pass) is the last release; its notes are in
+`doc/release.rst`.
 
-The sources have moved on since 1.0. The S6 fix is in the RTL (commit
-2b0a9f8, 2,574 cycles in `make bist-worst` and on the bench). The seventh
-pass was built from it and routed clean through four ECO rounds, and its
-sign-off run (`sign-off-6`, commit 7161e18) ends `SIGNOFF FAIL` on two
-checks: hold -1.3 ps at FF on one scan shift endpoint, and the die area
-goal (50,327 um2 against the 50,390 to 50,400 um2 fixed at RTL freeze,
-because the floorplan sized the core from the new, slightly smaller
-netlist). Every other sign-off check passes there, with clock slew 45.1 ps
-at TT and port register skew 38.2 ps at SS; its own checks miss the
-insertion delay again (369.7 ps, `final-checks-5`). Commit 9787008 fixes
-the outline at 282.798 x 178.200 um, adds an ECO round 5 that repairs hold
-after the slew round, and removes the synthesis buffers before global
-placement, which brings CI under its aim (`ci-dry-4`, 1,119 s). The eighth
-pass is being built from those sources: `route-6` routes it with no
-violation (919,047 um; hold -40.5 ps at FF on its extraction), and its ECO
-rounds, views and sign-off run have not ended (`runs/back_end.rst`, Eighth
-pass). The
-table below keeps the figures of the 1.0 sources (`sign-off-5`) until a
-pass of the present sources is signed off.
+The table gives the figures of `sign-off-8` and `final-checks-6`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| strip throughput (`bench_strip_cycles`) | at most 4,096 cycles | 3,635 | `sign-off-5` |
-| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,573 on the bench; 6,206 in the worst order (case `bist_late`, missed) on the 1.0 sources, 2,574 with the S6 fix | `sign-off-5`; `make bist-worst` |
+| strip throughput (`bench_strip_cycles`) | at most 4,096 cycles | 3,635 | `sign-off-8` |
+| BIST time (`bench_mbist_cycles`) | at most 6,000 cycles | 2,574 on the bench; 2,574 in the worst order (case `bist_late`) | `sign-off-8`; `make bist-worst` |
 | BIST reports failing macro and address | macro, address, element | inverted bit and coupling fault reported | bench `test=bist_fault` (two runs) |
-| testbench, coverage | every run passes, 90% lines and branches | pass; 99.56% lines, 98.75% branches | `sign-off-5` |
-| mutants | at least 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | `sign-off-5` |
-| review cases as planted faults | each caught | 15 of 15 | `sign-off-5` |
-| gate-level simulation, equivalence, RTL match | pass | pass on the synthesized and the final netlist | `sign-off-5` |
-| cells | at most 150,000 synthesized (limit `cells` 100,000) | 83,953 synthesized (plan estimate 50,000) | `sign-off-5` |
-| setup | not negative at SS, TT, FF | +3.9 ps at SS | `sign-off-5` |
-| hold | not negative at SS, TT, FF | +1.1 ps at FF | `sign-off-5` |
-| detailed route | no violation | 0 after the router's passes (`route-3`) and after each ECO round | `route-3`, `eco-1` to `eco4-1` |
-| routing, DRC, LVS at sign-off | clean | clean | `sign-off-5` |
-| clock slew | at most 60 ps at TT | 55.3 ps at worst, 0 of 19,202 pins over | `sign-off-5` |
-| port register skew | within 50 ps of the mean | 23.9 ps at SS | `sign-off-5` |
-| slew and capacitance | at most 320 ps and the kit's limits | 307.8 ps at SS at worst, 0 pins over in every mode and corner | `sign-off-5` |
-| power | (reported) | 131.0 mW at TT on the workload (estimate) | `sign-off-5` |
-| static IR drop | at most 3% per rail | 1.90% VDD, 2.03% VSS (estimate) | `sign-off-5` |
-| floorplan | 54% at 1.6:1 | 0.540 utilization, aspect 1.602 | `final-checks-4` |
-| scan chains | 8, balanced within 5% | 0.04% imbalance, shift simulation passes on all 8 chains | `final-checks-4` |
-| `scan_out` after reset | never unknown | 0 unknown cycles | `final-checks-4` |
-| SLVT share | at most 35% of cells | 11.59% | `final-checks-4` |
-| insertion delay | at most 350 ps | 364.4 ps at the latest flop (missed), 311.6 ps at the latest macro; 25 of 52 macro lead items outside 50 to 80 ps (missed) | `final-checks-4` |
-| macro path setup | at least +30 ps | +198.4 ps in, +673.3 ps out (estimate) | `final-checks-4` |
-| SIGNOFF PASS | every level | pass | `sign-off-5` |
+| testbench, coverage | every run passes, 90% lines and branches | pass; 99.56% lines, 98.76% branches | `sign-off-8` |
+| mutants | at least 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | `sign-off-8` |
+| review cases as planted faults | each caught | 16 of 16 | `sign-off-8` |
+| gate-level simulation, equivalence, RTL match | pass | pass on the synthesized and the final netlist | `sign-off-8` |
+| cells | at most 150,000 synthesized (limit `cells` 100,000) | 83,272 synthesized (plan estimate 50,000) | `sign-off-8` |
+| die | 50,390 to 50,400 um2 | 50,394.6 um2 (282.798 x 178.200 um) | `sign-off-8` |
+| setup | not negative at SS, TT, FF | +3.7 ps at SS | `sign-off-8` |
+| hold | not negative at SS, TT, FF | +4.1 ps at FF | `sign-off-8` |
+| detailed route | no violation | 0 after the router's passes (`route-6`) and after each ECO round | `route-6`, ninth pass rounds 1 to 6 |
+| routing, DRC, LVS at sign-off | clean | clean | `sign-off-8` |
+| clock slew | at most 60 ps at TT | 51.6 ps at worst, 0 of 19,202 pins over | `sign-off-8` |
+| port register skew | within 50 ps of the mean | 28.2 ps at SS | `sign-off-8` |
+| slew and capacitance | at most 320 ps and the kit's limits | 310.1 ps at SS at worst, 0 pins over in every mode and corner | `sign-off-8` |
+| power | (reported) | 131.2 mW at TT on the workload (estimate) | `sign-off-8` |
+| static IR drop | at most 3% per rail | 1.90% VDD, 2.03% VSS (estimate) | `sign-off-8` |
+| floorplan | 54% at 1.6:1 | 0.539 utilization, aspect 1.602 | `final-checks-6` |
+| scan chains | 8, balanced within 5% | 0.04% imbalance, shift simulation passes on all 8 chains | `final-checks-6` |
+| `scan_out` after reset | never unknown | 0 unknown cycles | `final-checks-6` |
+| SLVT share | at most 35% of cells | 10.28% | `final-checks-6` |
+| insertion delay | at most 350 ps | 356.0 ps at the latest flop (missed), 280.7 ps at the latest macro; 27 of 52 macro lead items outside 50 to 80 ps (missed) | `final-checks-6` |
+| macro path setup | at least +30 ps | +212.4 ps in, +693.7 ps out (estimate) | `final-checks-6` |
+| SIGNOFF PASS | every level | pass | `sign-off-8` |
 
 Figures that rest on the macros' typical-only timing views are estimates.
-`sign-off-5` is a whole `signoff run --record` (12 jobs) whose figures are
-in `runs/signoff.csv`; `final-checks-4` is `make final-checks` on the same
+`sign-off-8` is a whole `signoff run --record` (12 jobs) whose figures are
+in `runs/signoff.csv`; `final-checks-6` is `make final-checks` on the same
 database with its SS parasitics, run by the same `make signoff`. The
-back-end runs are in `runs/back_end.rst` (Sixth pass, and Sign-off of the
-sixth pass), the own checks and their bad inputs in `runs/own_checks.rst`
-(`final-checks-4`, `bad-inputs-4`), the hand-off views in `runs/handoff.rst`.
+back-end runs are in `runs/back_end.rst` (Ninth pass, and Sign-off of the
+ninth pass), the own checks and their bad inputs in `runs/own_checks.rst`
+(`final-checks-6`, `bad-inputs-8`), the hand-off views in `runs/handoff.rst`
+(`handoff-5`).
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the reference model, the RTL with the
 S6 fix, the testbench, coverage, mutants and the review cases as planted
-faults (16 of 16), constraints for all three modes, synthesis, floorplan,
-power grid, scan, placement, a clock tree of split clock gates, global and
-detailed routing without a violation, the ECO rounds (`make eco` to `eco6`;
-rounds 1 to 3, 5 and 6 on `flow/eco.tcl`, round 4 on `flow/eco_slew.tcl`), the
-GDS, the hand-off views (`make handoff`, committed LEF and Liberty in
-`views/`, written from the seventh pass), the scan description
-(`make scan-def`) and the test protocol (`doc/test.rst`). Release 1.0
-passed every sign-off check (`sign-off-5`, `release-1`). CI passes under
-its 20-minute aim (`ci-dry-4`, 1,119 s, beside other runs).
+faults (16 of 16), constraints for all three modes, synthesis, floorplan
+with the fixed outline, power grid, scan, placement, a clock tree of split
+clock gates, global and detailed routing without a violation, the ECO rounds
+(`make eco` to `eco6`; rounds 1 to 3, 5 and 6 on `flow/eco.tcl`, round 4 on
+`flow/eco_slew.tcl`), the GDS, the hand-off views (`make handoff`, committed
+LEF and Liberty in `views/`, written from the ninth pass), the scan
+description (`make scan-def`), the test protocol (`doc/test.rst`) and the
+integration notes (`doc/integration.rst`, ninth pass). The whole sign-off
+passes on the present sources (`sign-off-8`). CI passes under its 20-minute
+aim (`ci-dry-4`, 1,119 s, beside other runs).
 
 Open, each a row of `signoff/pending`:
 
-- the insertion delay: 364.4 ps at the latest flop of the sixth pass and
-  369.7 ps on the seventh, against 350 ps, with 25 and 34 of 52 macro lead
-  items outside 50 to 80 ps, after four tree builds to the budget in
-  `doc/plan.rst`;
+- the insertion delay: 356.0 ps at the latest flop of the ninth pass against
+  350 ps, with 27 of 52 macro lead items outside 50 to 80 ps, after four tree
+  builds to the budget in `doc/plan.rst` (best figure of any pass);
 - the insertion delay check's good input in `make bad-inputs`, which fails
-  on every clock tree database so far (`bad-inputs-7` on the eighth pass,
-  367.6 ps and 26 lead items);
-- `slack` and `goals` of `sign-off-6`, whose fixes (ECO round 5, the fixed
-  outline) are in commit 9787008 and have not yet been through a sign-off
-  run.
+  on every clock tree database so far (`bad-inputs-8`, 367.6 ps at the tree
+  and 27 failing items).
 
-The eighth pass has no sign-off run yet. The views in `views/` come from
-the seventh pass's final database, whose die is smaller than the fixed
-outline, so they are not for integration; `doc/integration.rst` quotes
-release 1.0.
+Known weaknesses: the final stage renames the tie net that placement leaves
+with the port name `scan_out[0]`, where the cause lies in `flow/place.tcl`;
+`flow/eco_slew.tcl` repeats parts of `flow/eco.tcl`; the ECO router has no
+early stop; the tree stage's clones of one clock gate are clocked up to
+90 ps apart, which costs hold buffers on scan shift paths; the floorplan own
+check judges utilization and aspect only, and the outline is judged by
+sign-off's `goals`.
 
 ## Tools
 
@@ -153,6 +137,8 @@ Thread counts are pinned, since results repeat exactly only at a fixed count:
 other lane, `ROUTE_THREADS` (14) for the router and the ECO rounds, and
 `SIGNOFF_THREADS` (12) for sign-off. Databases built at another `THREADS`
 differ, so the sixth pass (built at 6) is not what a rebuild at 12 gives.
+The ninth pass, built at these counts on an empty cache, repeated the
+eighth pass's reports figure for figure up to its fourth ECO round.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so CI and release runs start empty.
@@ -168,7 +154,7 @@ committed, so CI and release runs start empty.
 - `doc/design_review.rst`: the review cases, what covers each, and their
   planted faults.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: release 1.0, its commit, runs, views and open items.
+- `doc/release.rst`: the releases, their commits, runs, views and open items.
 - `views/`: the committed abstract and Liberty views (generated by
   `make views`).
 - `runs/`: the run table and a record of each run that decided something.
