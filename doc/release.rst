@@ -1,5 +1,115 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Chalcocite-VGE is the block of the ninth back-end pass: the
+detailed route ``route-6`` with six ECO rounds, built from the RTL with the
+S6 fix (review case S6, BIST behind a full FIFO) and the outline fixed at
+RTL freeze. The whole sign-off run ``sign-off-8`` ends ``SIGNOFF PASS`` in
+``func``, ``scan_shift`` and ``mbist`` at SS, TT and FF. The design is not
+signed off against every target, because the project's own insertion delay
+check fails on it by 6.0 ps. Four tree builds to the budget have missed that
+target, so the release is made with the miss listed below. Release 1.1
+replaces release 1.0 for integration.
+
+Commits and runs
+~~~~~~~~~~~~~~~~
+
+=========================== =================================================================
+item                        value
+=========================== =================================================================
+release commit              the commit that adds these notes, tagged ``v1.1``
+design sources              RTL, constraints, flow and hand-off scripts of commit e143a7e,
+                            unchanged since
+sign-off run                ``sign-off-8``: ``make signoff`` on f786ebe (``signoff run
+                            --record``, 12 jobs), ``SIGNOFF PASS``, 30 checks passing;
+                            figures in ``runs/signoff.csv``
+release run                 ``release-2``: ``signoff run --release`` (12 jobs) on commit
+                            157e6a2, ``SIGNOFF PASS`` with 31 checks passing, ``record``
+                            among them (17 of 17 figures within 2% of
+                            ``runs/signoff.csv``)
+own checks                  ``final-checks-6`` (run by the same ``make signoff``) and
+                            ``bad-inputs-8``, in ``runs/own_checks.rst``
+hand-off views              ``views/chalcocite_vge.lef`` and the six Liberty views
+                            (``func`` and ``scan_shift`` at SS, TT and FF), written by
+                            ``make views`` from ``build/flow/final/6_final.odb`` of the
+                            ninth pass, stamp e143a7e, committed in 23af102; ``rebuilt``
+                            finds them equal to the build (7 of 7)
+=========================== =================================================================
+
+The commits after e143a7e change only documents, run records, the README
+picture, the views and ``signoff/pending``. The GDS, netlist, SPEF and
+per-mode SDC are not committed. ``make handoff`` rebuilds them from the
+final database, and ``make signoff`` builds that database from the committed
+sources first. The records of the back-end pass are in ``runs/back_end.rst``
+(Ninth pass), the hand-off read-backs in ``runs/handoff.rst`` (handoff-5)
+and the integration figures in ``integration.rst``.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ============================== ==============================
+item                       release 1.0                    release 1.1
+========================== ============================== ==============================
+BIST in the worst order    6,206 cycles (erratum)         2,574 cycles
+die, outline               282.798 x 178.200 um           unchanged
+ports, pins, budgets       ``interface.rst``              unchanged
+synthesized cells          83,953                         83,272
+placed cells               94,447                         92,712
+mean clock arrival, SS     285.8 ps                       280.2 ps
+latest flop clock pin, SS  364.4 ps                       356.0 ps
+hold slack                 +1.1 ps at FF                  +4.1 ps at FF
+========================== ============================== ==============================
+
+The port budgets count from the mean clock arrival, which ``at_mean_arrival``
+takes anew for each database, so the SoC's timing of the block must use the
+views of this release.
+
+Main figures
+~~~~~~~~~~~~
+
+================================ ============================== =====================
+figure                           value                          run
+================================ ============================== =====================
+setup slack                      +3.7 ps at SS                  ``sign-off-8``
+hold slack                       +4.1 ps at FF                  ``sign-off-8``
+clock slew at TT                 51.6 ps (limit 60 ps)          ``sign-off-8``
+port register skew               28.2 ps at SS (limit 50 ps)    ``sign-off-8``
+worst pin slew                   310.1 ps at SS (limit 320 ps)  ``sign-off-8``
+power at TT on the workload      131.2 mW (estimate)            ``sign-off-8``
+static IR drop                   1.90% VDD, 2.03% VSS           ``sign-off-8``
+                                 (estimate)
+placed cells                     92,712                         ``sign-off-8``
+wire length                      918,159 um                     ``sign-off-8``
+================================ ============================== =====================
+
+Figures that rest on the SRAM macros' typical-only timing views are
+estimates.
+
+Open items
+~~~~~~~~~~
+
+Each item stands in ``signoff/pending`` as a project row. None of them is a
+sign-off check.
+
+======================== ============================================================ =====================
+item                     figure                                                       run
+======================== ============================================================ =====================
+insertion delay          356.0 ps at the latest flop against 350 ps, after four tree  ``final-checks-6``
+                         builds to the budget in ``plan.rst``
+macro clock lead         27 of 52 items outside 50 to 80 ps (23.9 to 122.4 ps)        ``final-checks-6``
+bad inputs               the insertion delay check fails on its good input            ``bad-inputs-8``
+                         (367.6 ps on the clock tree database), so its pass side
+                         is not shown
+======================== ============================================================ =====================
+
+CI passes in 1,119 s against its 20-minute aim (``ci-dry-4``, a dry run of
+commit 9787008 in a fresh clone with an empty HOME, beside other runs).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Chalcocite-VGE is the block of the sixth back-end pass: the
 detailed route ``route-3`` with the ECO rounds ``eco-1``, ``eco2-1``,
@@ -12,7 +122,7 @@ below. The BIST worst case is listed there too. Its RTL fix is kept for a
 later RTL release, since the RTL of this release is frozen.
 
 Commits and runs
-----------------
+~~~~~~~~~~~~~~~~
 
 =========================== =================================================================
 item                        value
@@ -46,7 +156,7 @@ the committed sources first. The records of the back-end pass are in
 ``runs/handoff.rst`` and the integration figures in ``integration.rst``.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 ================================ ============================== =====================
 figure                           value                          run
@@ -67,7 +177,7 @@ Figures that rest on the SRAM macros' typical-only timing views are
 estimates.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each item stands in ``signoff/pending`` as a project row. None of them is a
 sign-off check.
@@ -90,20 +200,17 @@ CI takes longer than its 20-minute aim. A dry run of the release commit in a
 fresh clone with an empty HOME took 2,246 s on an otherwise idle machine.
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 The BIST fix kept as ``tests/fixes/bist_preempt.patch`` for this release is
 in the RTL from commit 2b0a9f8 (review case S6), and the patch file is gone
 from the tree. With it ``make bist-worst`` measures 2,574 cycles, and the
-bench's ``bist_busy`` run ends with the ``bist_late`` packets. The block is
-being rebuilt from that RTL (``runs/back_end.rst``, Seventh pass). Release
-1.0 and its views stay as described above until a release is made from the
-rebuild.
+bench's ``bist_busy`` run ends with the ``bist_late`` packets.
 
-The first rebuild (the seventh pass) routed clean, but its sign-off run
-(``sign-off-6``) failed on hold at FF by 1.3 ps on one endpoint and on the
-die area, which had followed the smaller netlist instead of the outline
-fixed at RTL freeze. The eighth pass keeps that outline and adds an ECO
-round for hold after the slew round (commit 9787008). The views in
-``views/`` were refreshed from the seventh pass and are not for
-integration; release 1.0's views are those of tag ``v1.0``.
+The first rebuild from that RTL (the seventh pass) routed clean, but its
+sign-off run (``sign-off-6``) failed on hold at FF by 1.3 ps on one endpoint
+and on the die area, which had followed the smaller netlist instead of the
+outline fixed at RTL freeze. The eighth pass kept that outline and added an
+ECO round for hold after the slew round (commit 9787008); its databases were
+lost with the machine before its ECO rounds ended. The ninth pass rebuilt it
+and is release 1.1.

@@ -310,6 +310,9 @@ committed in 23af102, pass every read-back (LEF, six Liberty views, flat):
    worst slack min 22.4
    FLAT PASS
 
+``sign-off-8`` passes ``rebuilt`` (7 of 7) on these views. They are the views
+of release 1.1 (``doc/release.rst``).
+
 The seventh pass's views (commit 7161e18) were committed without a record
 here; they passed ``rebuilt`` in ``sign-off-6``.
 

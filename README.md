@@ -26,8 +26,10 @@ latest flop against 350 ps, with 27 of 52 macro clock lead items outside 50
 to 80 ps. Four tree builds to the budget in `doc/plan.rst` have missed that
 target, so it stays a listed miss. The ninth pass is the block with the S6
 fix (BIST worst case 2,574 cycles) and the outline fixed at RTL freeze.
-Release 1.0 (tag `v1.0`, sixth pass) is the last release; its notes are in
-`doc/release.rst`.
+Release 1.1 (tag `v1.1`) is made from it: `signoff run --release`
+(`release-2`, 12 jobs, on commit 157e6a2) ends `SIGNOFF PASS` with 31
+checks, `record` among them. Its notes, and those of release 1.0 (tag
+`v1.0`, sixth pass), are in `doc/release.rst`.
 
 The table gives the figures of `sign-off-8` and `final-checks-6`.
 
