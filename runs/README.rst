@@ -113,9 +113,10 @@ ci-dry-3 2272c85  lanes at 12 and 3 threads,       1,450 s  1,444 s
                   time
 ci-dry-4 9787008  as ci-dry-3, synthesis buffers   1,119 s  1,110 s
                   removed before placement
+ci-dry-5 45990aa  as ci-dry-4                      450 s    446 s
 ======== ======== ================================ ======== =================
 
-All four ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+All five ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
 the times of its step logs, and those of the later runs from
 their result files. The checks are the same in all four, so the
 flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
@@ -137,3 +138,9 @@ check, one to three cores), so it is not a figure from an idle machine
 either: its synthesis took 344 s against 232 s in ``ci-dry-3``, and the
 other lane 682 s.
 
+
+``ci-dry-5`` is ``.ci/run`` in a fresh clone of the release 1.1 commit
+(45990aa) with an empty HOME, on an otherwise idle machine. Its flow step
+took 144 s in synthesis and 202 s in placement, and the other lane 435 s
+(``function`` 419 s). Its CI steps are those of ``ci-dry-4``; the commits
+between them change only the stages after placement, which CI does not run.

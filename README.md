@@ -83,7 +83,8 @@ LEF and Liberty in `views/`, written from the ninth pass), the scan
 description (`make scan-def`), the test protocol (`doc/test.rst`) and the
 integration notes (`doc/integration.rst`, ninth pass). The whole sign-off
 passes on the present sources (`sign-off-8`). CI passes under its 20-minute
-aim (`ci-dry-4`, 1,119 s, beside other runs).
+aim (`ci-dry-5`, a fresh clone of the release 1.1 commit, 450 s on an idle
+machine).
 
 Open, each a row of `signoff/pending`:
 
