@@ -455,9 +455,15 @@ timing it cannot repair inside these rules, is backed out.
    new SLVT BUFx24 among the five far leaf buffers, fed from the branch net,
    added a stage (355.0 ps at the latest flop), and the wide rule on the
    branch net, whose extra capacitance the extraction counts while its
-   resistance stays at minimum width, slowed the whole branch (357.4 ps). The
-   step passes step 1's database on, and the latest flop stays at 343.4 ps,
-   over the 330 ps aim and under the 350 ps limit.
+   resistance stays at minimum width, slowed the whole branch (357.4 ps).
+   Release 1.2 was made with the step passing step 1's database on (343.4 ps
+   at the latest flop). The third try takes the five far leaf buffers off
+   the branch net and taps them onto ``clkbuf_3_7_0_clk_port16054_regs``, a
+   level-3 net of the register tree among them that arrives at 210 ps and
+   clocks none of the worst setup paths. On the flow's extraction the latest
+   flop moves to 327.8 ps with setup kept at +4.9 ps, and the clock gate
+   clones of ``u_mem_04`` and ``u_mem_05`` below those leaves close up their
+   collars (``runs/clock_eco.rst``).
 3. Macro clock taps. Each macro clock buffer may move to another tree net
    to put its lead inside the window below at both corners
    (``scripts/macro_taps.tcl`` measures the candidates at each corner and

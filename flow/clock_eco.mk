@@ -29,13 +29,25 @@ $(CLOCK_ECO_BUILD)/keys/7_1_common: $(FINAL_BUILD)/6_final.odb flow/clock_eco.tc
 $(CLOCK_ECO_BUILD)/7_1_common.odb: $(CLOCK_ECO_BUILD)/keys/7_1_common
 	$(call clock_eco_run,$(CLOCK_ECO_STEP1),$(FINAL_BUILD)/6_final.odb,7_1_common)
 
-# step 2: late branches, backed out. After step 1 every sink over 330 ps
-# hangs below the far leaf buffers of clkbuf_3_6_0. Two tries made them later
-# (runs/clock_eco.rst): a new buffer among the five far leaf buffers added a
-# stage (355.0 ps at the latest flop), and the wide rule on the branch net,
-# whose extraction counts the width in capacitance but not in resistance,
-# slowed the whole branch (357.4 ps). The step passes step 1's database on.
-CLOCK_ECO_STEP2 := CLOCK_ECO_SWAP="" CLOCK_ECO_WIDE="" CLOCK_ECO_TAPS="" CLOCK_ECO_KEEP=0 CLOCK_ECO_SPLIT=""
+# step 2: late branches. After step 1 every sink over 330 ps hangs below the
+# five far leaf buffers of clkbuf_3_6_0, at the end of that net's 169 um of M5,
+# where they see 240 to 250 ps and a slow edge at SS. Two tries made them
+# later and were backed out (runs/clock_eco.rst): a new buffer among the five
+# added a stage (355.0 ps at the latest flop), and the wide rule on the branch
+# net, whose extraction counts the width in capacitance but not in
+# resistance, slowed the whole branch (357.4 ps). The third try takes the five
+# off that net onto the level-3 net of the register tree that stands among
+# them, clkbuf_3_7_0_clk_port16054_regs (210 ps at SS, two loads), within 9 to
+# 52 um. Its neighbour clkbuf_3_6_0_clk_port16054_regs is kept free: it
+# clocks the launch flop of the worst setup paths, which lost 5.3 ps when two
+# of the five hung on it (runs/clock_eco.rst).
+CLOCK_ECO_LEAVES := clkbuf_leaf_41_clk_port16054 clkbuf_3_7_0_clk_port16054_regs \
+	clkbuf_leaf_42_clk_port16054 clkbuf_3_7_0_clk_port16054_regs \
+	clkbuf_leaf_43_clk_port16054 clkbuf_3_7_0_clk_port16054_regs \
+	clkbuf_leaf_46_clk_port16054 clkbuf_3_7_0_clk_port16054_regs \
+	clkbuf_leaf_47_clk_port16054 clkbuf_3_7_0_clk_port16054_regs
+CLOCK_ECO_STEP2 := CLOCK_ECO_SWAP="" CLOCK_ECO_WIDE="" CLOCK_ECO_TAPS="$(CLOCK_ECO_LEAVES)" CLOCK_ECO_KEEP=0 \
+	CLOCK_ECO_SPLIT=""
 
 clock-eco-branches: $(CLOCK_ECO_BUILD)/7_2_branches.odb
 
