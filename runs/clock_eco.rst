@@ -71,13 +71,83 @@ from 62.3 to 74.1 ps with 223 ps of slew at its end.
    func SS: latest 357.4 ps (g_queue[3].g_slot[2].slot_word[14]), 672 sinks over 330 ps
    func FF: hold WNS -9.6 ps, TNS -244.4 ps
 
-Both tries are recorded in ``flow/clock_eco.mk``, and step 2 now passes step
-1's database on. A third change, the same move to M7 at minimum width, is
-well founded (the root net gained 6.1 ps of wire that way), but it was not run
-in this session.
+Both tries are recorded in ``flow/clock_eco.mk``. Release 1.2 (tag ``v1.2``)
+was made with step 2 passing step 1's database on.
+
+Step 2, third try
+-----------------
+
+After release 1.2 the five far leaf buffers of ``clkbuf_3_6_0``
+(``clkbuf_leaf_41``, ``42``, ``43``, ``46`` and ``47``), which sit at the end
+of that net and see 240 to 250 ps at their inputs at SS, were taken off it
+and tapped onto a level-3 net of the register tree beside them, which
+arrives at 210 ps (CLOCK_ECO_TAPS of step 2, ``flow/clock_eco.tcl`` unchanged).
+A what-if on release 1.2's database with sign-off's parasitics, in which
+only the five inputs' arrivals were moved (``set_assigned_delay`` on the
+wires, slews kept), left setup at +4.9 ps at SS, put hold at -12.7 ps at FF
+on scan shift paths between clones of one clock gate under a moved and an
+unmoved leaf, and gave 327.8 ps at the latest flop.
+
+The first run (``ceco-2c``, on settings that were never committed) tapped ``clkbuf_leaf_46`` and ``47`` onto
+``clkbuf_3_6_0_clk_port16054_regs`` and the other three onto
+``clkbuf_3_7_0_clk_port16054_regs``. It routed clean (3 nets) but setup fell
+to -0.4 ps at SS in ``func`` and ``mbist``: the new load made
+``clkbuf_3_6_0_clk_port16054_regs`` 2.2 ps later and its leaf 5.2 ps later,
+and that subtree clocks ``u_binner.u_walk.out_head``, the launch flop of the
+three worst setup paths (+4.9, +6.9 and +9.1 ps before). The second run
+(``ceco-2d``, the step as committed in 819dd7f) puts all five on
+``clkbuf_3_7_0_clk_port16054_regs``, which clocks none of those paths. It
+routed clean (2 nets, 1,510 s), and on the flow's extraction:
+
+.. code-block:: text
+
+   func SS: setup WNS 4.9 TNS 0.0, hold WNS 22.4; latest 327.8 ps, mean 287.9 ps
+   func FF: setup WNS 241.2, hold WNS -0.8 TNS -1.5
+   mbist: as func; scan_shift FF: hold WNS -0.8
+   insertion_delay (flow extraction): flops 327.8 ps, macros 268.1 ps
+   macro leads: SS at most 106.4 ps (26 of 26 pass); FF 22 of 26 under 58 ps
+
+The latest flop moved from 343.4 to 327.8 ps, under the flow's 330 ps aim,
+with the setup margin kept. The late clock gate clones of ``u_mem_04`` and
+``u_mem_05`` hang below ``clkbuf_leaf_43`` and ``46``, so their collars
+closed up: their leads at SS fell from 122.3 and 118.4 ps to 84.1 and
+81.6 ps, and the two collars now spread little enough for both bounds. Their
+leads at FF fell to 34.1 and 29.3 ps, since the moved clones now arrive a
+little before the others. The two hold endpoints under 0 ps are left to the
+repair rounds of step 4.
+
+Macro leads after the third try (not run)
+-----------------------------------------
+
+Every lead at SS now lies at least 43 ps under its 150 ps bound, so every
+macro clock can move earlier by what its FF item lacks (0.7 to 46.3 ps at
+FF, ``u_mem_06`` the most) without crossing the SS bound, except where the
+move is larger at SS than at FF by more than that room. The macro clock
+stage from a level-2 net (stub, macro clock buffer and pin) takes 38 to
+46 ps at FF where the stub is 43 to 100 um long, against 25 to 28 ps from
+level-3 nets of the register tree with stubs of 32 to 60 um, so a macro far
+from its tap cannot gain enough by moving one level up on the same stub.
+
+The change designed for step 3 puts five new lead buffers (SLVT BUFx24)
+beside the two level-1 buffers, fed from the level-0 net, each driving the
+stubs of two to four macro clock buffers, and moves four more macro clock
+buffers to level-2 nets that lose their stubs to the lead buffers. It was
+written and run up to global routing on step 1's database (a dry run without
+detailed routing), but it was not routed and is not committed: the make run that should have routed it failed at its start, because
+a second make in the same checkout rewrote a stage key at the same time, and
+no time was left for it. Two quick estimates of its effect, with placement
+and with global-route parasitics, were tried and rejected: the placement
+estimate put the level-1 buffers 9 to 18 ps later under the new loads, and
+the global-route estimate on a routed database left the changed nets without
+wire. Neither is used here. The lead buffers tap the level-0 net near its
+far ends, which also loads the wire to the level-1 buffers, so the next try
+must be judged on a routed step with that in view.
 
 Step 3, macro clock taps
 ------------------------
+
+This section and the next record release 1.2's run, before the third try of
+step 2.
 
 ``scripts/macro_taps.tcl`` tabulated, at SS and at FF on step 1's routed
 database, every tree buffer within reach of each of the 21 macro clock

@@ -35,6 +35,19 @@ commit 71f420f) ends `SIGNOFF PASS` with 32 checks, `record` among them
 (17 of 17). Its notes, and those of releases 1.1 and 1.0, are in
 `doc/release.rst`.
 
+**After release 1.2.** Main carries a third try at the ECO's step 2
+(commit 819dd7f, `runs/clock_eco.rst`, Step 2, third try): the five far leaf
+buffers of `clkbuf_3_6_0` move onto a level-3 net of the register tree. It
+routes clean, and on the flow's extraction the latest flop moves from 343.4
+to 327.8 ps, under the 330 ps aim, with setup +4.9 ps at SS kept; the
+collars of `u_mem_04` and `u_mem_05` close up, so every macro lead at SS
+lies at most 106.4 ps. The same 22 lead items at FF still fail. This
+database has been through the ECO's repair rounds only as far as
+`runs/clock_eco.rst` records; it has no sign-off run, no own-check run on
+sign-off's parasitics and no release. The committed views under `views/eco`
+are those of release 1.2 unless `runs/clock_eco.rst` says they were rebuilt,
+and the table below stays release 1.2's.
+
 The table gives the figures of release 1.2 (`sign-off-eco-1` and
 `final-checks-eco-1`).
 
@@ -97,7 +110,10 @@ by release 1.2.
 Open, each a row of `signoff/pending`:
 
 - the macro clock lead at FF: 22 of 52 items under 58 ps in release 1.2 and
-  in release 1.1, since no macro tap was moved (`chalcocite_vge_eco/macro_lead`);
+  in release 1.1, since no macro tap was moved, and still on main after
+  step 2's third try; the tap step with lead buffers is designed but not
+  routed (`chalcocite_vge_eco/macro_lead`);
+- the third try of step 2 on main has no sign-off run yet;
 - release 1.1's insertion delay, 356.0 ps (`chalcocite_vge/insertion_delay`),
   met by release 1.2;
 - the bad-input run on the ECO (`bad-inputs-eco-1`, `bad_inputs`): the
@@ -105,13 +121,13 @@ Open, each a row of `signoff/pending`:
   read data buffer case cannot be made on the ECO's dont_touch read data
   nets; every other bad input is caught.
 
-Known weaknesses: the flow's 330 ps insertion aim is missed by 13.4 ps, and
-both tries at the late branch of `clkbuf_3_6_0` made it later; the kit's
+Known weaknesses: release 1.2 misses the flow's 330 ps insertion aim by
+13.4 ps (main's third try of step 2 reaches 327.8 ps on the flow's
+extraction, not yet on sign-off's parasitics); the kit's
 extraction rules hold one width a layer, so a wide clock wire is extracted at
 minimum-width resistance, and the root net's 0.16 um rule gains nothing over
 minimum width; the per-step `scan_shift` sessions leave gated registers
-untimed, so shift hold rests on sign-off; the collars of `u_mem_04` and
-`u_mem_05` spread too far for both lead bounds; `flow/clock_eco.tcl` still
+untimed, so shift hold rests on sign-off;  `flow/clock_eco.tcl` still
 holds the branch split and tap code that no step uses now;
 `flow/clock_eco_final.tcl` repeats the stream part of `flow/final.tcl`, and
 the bad-input generators of the new checks share their preamble; the final
@@ -121,7 +137,10 @@ name `scan_out[0]`, where the cause lies in `flow/place.tcl`;
 early stop; the tree stage's clones of one clock gate are clocked up to
 90 ps apart; the floorplan own check judges utilization and aspect only;
 the clock-arrival probe of `runs/handoff.rst` is not committed; the flow
-comment in `flow/cts.tcl` is left alone for key stability.
+comment in `flow/cts.tcl` is left alone for key stability; two make runs
+in one checkout race on the stage keys, since every key rule writes its
+temporary `.new` file under the same name, and one such race stopped a run
+in this work.
 
 ## Tools
 
