@@ -64,6 +64,7 @@ ceco-2a  941d950  step 2 (backed out) +4.9      0         -5.4     n/a      0   
 ceco-2b  c80131c  step 2 (backed out) +4.9      0         -9.6     n/a      0     wide branch, 357.4 ps
 ceco-2c  (none)   step 2 (replaced)   -0.4      -0.4      +1.1     n/a      0     two leaves on 3_6_0_regs
 ceco-2d  819dd7f  step 2, third try   +4.9      0         -0.8     n/a      0     327.8 ps latest flop
+ceco-4c  819dd7f  step 4 on ceco-2d   +4.9      0         +6.0     n/a      0     154 cells, 327.8 ps
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as

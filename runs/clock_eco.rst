@@ -116,6 +116,32 @@ leads at FF fell to 34.1 and 29.3 ps, since the moved clones now arrive a
 little before the others. The two hold endpoints under 0 ps are left to the
 repair rounds of step 4.
 
+Step 4 after the third try
+--------------------------
+
+``make clock-eco`` then ran steps 3 to 5 on the third try's database at
+819dd7f: step 3 marked the 1,344 read data nets and passed the routing on,
+repair round 1 (10 ps hold margin) found no setup miss and 157 hold
+endpoints under the margin at FF, changed 154 cells (23 hold buffers among
+them) and rerouted 308 nets, and the router ended clean in one attempt
+(1,420 s). Round 2 (5 ps margin) found nothing to change (133 s), and the
+final stage filled and streamed the database. On the flow's extraction of
+``7_5_repair``, each mode and corner in a session of its own:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 4.9 TNS 0.0, hold WNS 22.4; latest 327.8 ps, mean 287.9 ps
+   func, mbist FF: hold WNS 6.0 TNS 0.0
+   scan_shift FF:  hold WNS 7.5 TNS 0.0
+   insertion_delay (flow extraction): flops 327.8 ps, macros 268.1 ps; 22 FF lead items fail
+
+Against release 1.2 on the same footing (343.4 ps, +4.9 ps, +5.5 ps) the
+latest flop is 15.6 ps earlier and both margins are kept. This database has
+no sign-off run and no own checks on sign-off's parasitics; the extraction
+gap measured for release 1.2 was 0.0 ps, but it has not been measured here.
+``make views-eco`` was started on it and stopped before it wrote any view,
+so ``views/eco`` holds release 1.2's views.
+
 Macro leads after the third try (not run)
 -----------------------------------------
 

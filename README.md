@@ -41,12 +41,14 @@ buffers of `clkbuf_3_6_0` move onto a level-3 net of the register tree. It
 routes clean, and on the flow's extraction the latest flop moves from 343.4
 to 327.8 ps, under the 330 ps aim, with setup +4.9 ps at SS kept; the
 collars of `u_mem_04` and `u_mem_05` close up, so every macro lead at SS
-lies at most 106.4 ps. The same 22 lead items at FF still fail. This
-database has been through the ECO's repair rounds only as far as
-`runs/clock_eco.rst` records; it has no sign-off run, no own-check run on
-sign-off's parasitics and no release. The committed views under `views/eco`
-are those of release 1.2 unless `runs/clock_eco.rst` says they were rebuilt,
-and the table below stays release 1.2's.
+lies at most 106.4 ps. The same 22 lead items at FF still fail. After the
+ECO's repair rounds (154 cells, router clean) the flow's extraction gives
+setup +4.9 ps at SS and hold +6.0 ps at FF (`ceco-4c`). This database has no
+sign-off run, no own-check run on sign-off's parasitics and no release. The
+committed views under `views/eco` are release 1.2's; their stamp no longer
+matches main's ECO settings, so the ECO half of `make signoff` reports them
+stale until `make views-eco` is run and committed. The table below stays
+release 1.2's.
 
 The table gives the figures of release 1.2 (`sign-off-eco-1` and
 `final-checks-eco-1`).
