@@ -121,6 +121,7 @@ ci-dry-4 9787008  as ci-dry-3, synthesis buffers   1,119 s  1,110 s
                   removed before placement
 ci-dry-5 45990aa  as ci-dry-4                      450 s    446 s
 ci-dry-6 4957847  as ci-dry-4                      525 s    522 s
+ci-dry-7 9273c8e  as ci-dry-4                      589 s    583 s
 ======== ======== ================================ ======== =================
 
 All five ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
@@ -156,4 +157,6 @@ between them change only the stages after placement, which CI does not run.
 (4957847) with an empty HOME, beside ``bad-inputs-eco-1`` (four threads).
 All seven steps pass, the lock check among them in ``function`` (425 s).
 Synthesis took 144 s and placement 264 s. The clock ECO runs after
-placement, so CI does not build it.
+placement, so CI does not build it. ``ci-dry-7`` is the same on commit
+9273c8e (step 2's third try and its records) on an idle machine: 7 passed,
+0 failed, in 589 s, the flow step 583 s and ``function`` 497 s.
