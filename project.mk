@@ -4,10 +4,10 @@ SIGNOFF_OUT ?= build/signoff
 ECO_SIGNOFF_CONFIG ?= signoff/chalcocite_vge_eco.toml
 CI_LOG := build/ci
 
-.PHONY: model-check cases cases-check sort-stable sim function four-state own-checks scan-def faults bist-worst final-checks \
+.PHONY: model-selfcheck cases cases-check sort-stable sim function four-state own-checks scan-def faults bist-worst final-checks \
 	scan-def-eco final-checks-eco bad-inputs bad-inputs-eco ci signoff
 
-model-check:
+model-selfcheck:
 	python3 -m model.selfcheck
 
 cases:
@@ -102,7 +102,7 @@ bad-inputs-eco:
 # that leaves no result counts as failed.
 CHECK_THREADS ?= 3
 CI_FLOW_LANE := flow,own-checks
-CI_CHECK_LANE := model-check,cases-check,sort-stable,function,four-state
+CI_CHECK_LANE := model-selfcheck,cases-check,sort-stable,function,four-state
 comma := ,
 CI_STEPS := $(subst $(comma), ,$(CI_FLOW_LANE) $(CI_CHECK_LANE))
 

@@ -470,10 +470,25 @@ timing it cannot repair inside these rules, is backed out.
    ``scripts/macro_taps.py`` chooses). A tap on the root or a first-level
    net would load a net that carries 9 to 15 fF and clocks half the die, and
    within 40 um of the lower levels only two of the 21 buffers find a better
-   tap, one of which fits. No tap is moved, so the leads stay those of
-   release 1.1 and most items at FF stay under 58 ps. Several collars spread
-   too far for both bounds, which a tap cannot mend. The macro read data
-   nets are marked dont_touch in this step.
+   tap, one of which fits. Release 1.2 moved no tap, so its leads stayed
+   those of release 1.1, with 22 items at FF under 58 ps. After step 2's
+   third try every lead at SS lay at least 43 ps under its bound, so every
+   macro could move earlier by what its FF item lacked (0.7 to 46.3 ps).
+   The step now adds SLVT BUFx24 lead buffers beside the two level-1
+   buffers, fed from the level-0 net, each driving the stubs of one to four
+   macro clock buffers (``flow/clock_eco_macros.tcl``); four more macro
+   clock buffers move to level-2 nets, and ``u_mem_00`` keeps its tap. A
+   lead buffer gives its macros the arrival of a tap one level above the
+   level-2 nets while the level-0 net takes only its input pin and a stub
+   of a few um. Its inputs make every register later as well, which the
+   insertion delay must absorb: the limit is 350 ps, and the flow's 330 ps
+   aim is given up for the leads if need be. The macros farthest from their
+   lead buffer get one of their own, lead nets whose vertical runs the
+   router puts on M3 or M5 take them on M7, and macro clock buffers may
+   take a smaller master at the same origin where a what-if on the routed
+   parasitics shows an earlier clock at FF. Each try is routed and judged
+   (``runs/clock_eco.rst``). The macro read data nets are marked dont_touch
+   in this step.
 4. Repair. Two rounds of ``flow/eco.tcl`` repair hold with margins of 10 and
    5 ps, as release 1.1's last rounds did, on each input's own extraction.
    The dont_touch marks keep every cell off the read data nets.

@@ -19,7 +19,7 @@ CLOCK_ECO_STEP1 := CLOCK_ECO_SWAP="clkbuf_port16064 BUFx24_ASAP7_75t_SL" CLOCK_E
 clock_eco_env = $(1) CLOCK_ECO_IN=$(2) CLOCK_ECO_OUT=$(CLOCK_ECO_BUILD)/$(3)
 clock_eco_run = mkdir -p $(CLOCK_ECO_BUILD)/logs && start=$$(date +%s) && \
 	{ env $(call clock_eco_env,$(1),$(2),$(3)) openroad -no_init -no_splash -exit -threads $(CLOCK_ECO_THREADS) \
-		flow/clock_eco.tcl > $(CLOCK_ECO_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(CLOCK_ECO_BUILD)/logs/$(3).log; exit 1; }; } && \
+		$(or $(4),flow/clock_eco.tcl) > $(CLOCK_ECO_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(CLOCK_ECO_BUILD)/logs/$(3).log; exit 1; }; } && \
 	echo "$(3) $$(( $$(date +%s) - start )) s" > $(CLOCK_ECO_BUILD)/logs/$(3).time
 
 $(CLOCK_ECO_BUILD)/keys/7_1_common: $(FINAL_BUILD)/6_final.odb flow/clock_eco.tcl flow/corners.tcl flow/settings.tcl \
@@ -58,17 +58,61 @@ $(CLOCK_ECO_BUILD)/keys/7_2_branches: $(CLOCK_ECO_BUILD)/7_1_common.odb flow/clo
 $(CLOCK_ECO_BUILD)/7_2_branches.odb: $(CLOCK_ECO_BUILD)/keys/7_2_branches
 	$(call clock_eco_run,$(CLOCK_ECO_STEP2),$(CLOCK_ECO_BUILD)/7_1_common.odb,7_2_branches)
 
-# step 3: macro clock taps, and the macro read data nets kept from repair
-CLOCK_ECO_STEP3 := CLOCK_ECO_SWAP="" CLOCK_ECO_WIDE="" CLOCK_ECO_TAPS="" CLOCK_ECO_KEEP=1 CLOCK_ECO_SPLIT=""
+# step 3: macro clock taps (flow/clock_eco_macros.tcl), and the macro read
+# data nets kept from repair. Lead buffers beside the two level-1 buffers, fed
+# from the level-0 net, take the macros that need their clock earlier at FF;
+# four macros move to level-2 nets that lose their stubs to the lead buffers;
+# u_mem_00 keeps its tap. The first try (ceco-3a, runs/clock_eco.rst) left 9
+# FF items 0.7 to 8.0 ps short, on the macros at the far ends of the lead
+# nets. The second try (ceco-3b) gave the three farthest macros lead buffers
+# of their own (u_mem_20 east, u_mem_17 west, u_mem_01 north-west, whose
+# vertical runs go to M7), and swapped the macro clock buffers where a what-if
+# on the first try's routing (replace_cell, same parasitics) gave them an
+# earlier clock at FF: BUFx6f for the single-pin record store macros on the
+# lead nets, whose smaller input also unloads the lead nets, and BUFx12f for
+# the FIFO macros, which have two clock pins. It left two items short, whose
+# lead net the router had taken 36 um on M3, and u_mem_06 0.6 ps inside.
+# The third try moves that net's vertical runs to M7 and gives u_mem_06 and
+# u_mem_07 a lead buffer of their own. The groups and each macro's window
+# are in doc/plan.rst.
+CLOCK_ECO_LEAD_CELLS := \
+	clkbuf_lead_ne BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 178.0 97.5 \
+	clkbuf_lead_ne_far BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 180.0 100.2 \
+	clkbuf_lead_e BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 181.0 94.2 \
+	clkbuf_lead_e_far BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 182.0 97.5 \
+	clkbuf_lead_se BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 178.0 91.0 \
+	clkbuf_lead_nw BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 102.0 97.5 \
+	clkbuf_lead_nw_far BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 98.0 97.5 \
+	clkbuf_lead_w BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 102.0 91.0 \
+	clkbuf_lead_w_far BUFx24_ASAP7_75t_SL clkbuf_0_clk_port16054 98.0 91.0
+CLOCK_ECO_MACRO_TAPS := \
+	clkbuf_macro_16 clkbuf_lead_ne clkbuf_macro_15 clkbuf_lead_ne \
+	clkbuf_macro_14 clkbuf_lead_ne_far clkbuf_macro_13 clkbuf_lead_ne_far \
+	clkbuf_macro_2 clkbuf_lead_e clkbuf_macro_1 clkbuf_lead_e clkbuf_macro_0 clkbuf_lead_e_far \
+	clkbuf_macro_7 clkbuf_lead_se clkbuf_macro_6 clkbuf_lead_se clkbuf_macro_5 clkbuf_lead_se \
+	clkbuf_macro_19 clkbuf_lead_nw_far clkbuf_macro_18 clkbuf_lead_nw clkbuf_macro_17 clkbuf_lead_nw \
+	clkbuf_macro_3 clkbuf_lead_w_far clkbuf_macro_12 clkbuf_lead_w clkbuf_macro_11 clkbuf_lead_w \
+	clkbuf_macro_10 clkbuf_2_0_0_clk_port16054_regs clkbuf_macro_9 clkbuf_2_0_0_clk_port16054_regs \
+	clkbuf_macro_8 clkbuf_2_2_0_clk_port16054 clkbuf_macro_4 clkbuf_2_1_0_clk_port16054
+CLOCK_ECO_MACRO_SWAPS := \
+	clkbuf_macro_5 BUFx6f_ASAP7_75t_SL clkbuf_macro_6 BUFx6f_ASAP7_75t_SL clkbuf_macro_7 BUFx6f_ASAP7_75t_SL \
+	clkbuf_macro_11 BUFx6f_ASAP7_75t_SL clkbuf_macro_12 BUFx6f_ASAP7_75t_SL \
+	clkbuf_macro_13 BUFx6f_ASAP7_75t_SL clkbuf_macro_14 BUFx6f_ASAP7_75t_SL clkbuf_macro_15 BUFx6f_ASAP7_75t_SL \
+	clkbuf_macro_16 BUFx6f_ASAP7_75t_SL clkbuf_macro_17 BUFx6f_ASAP7_75t_SL clkbuf_macro_18 BUFx6f_ASAP7_75t_SL \
+	clkbuf_macro_19 BUFx6f_ASAP7_75t_SL \
+	clkbuf_macro_0 BUFx12f_ASAP7_75t_SL clkbuf_macro_1 BUFx12f_ASAP7_75t_SL clkbuf_macro_2 BUFx12f_ASAP7_75t_SL \
+	clkbuf_macro_3 BUFx12f_ASAP7_75t_SL clkbuf_macro_4 BUFx12f_ASAP7_75t_SL
+CLOCK_ECO_STEP3 := CLOCK_ECO_LEADS="$(CLOCK_ECO_LEAD_CELLS)" CLOCK_ECO_TAPS="$(CLOCK_ECO_MACRO_TAPS)" \
+	CLOCK_ECO_SWAP="$(CLOCK_ECO_MACRO_SWAPS)" CLOCK_ECO_UPPER="clkbuf_lead_nw_far clkbuf_lead_w clkbuf_lead_ne_far" CLOCK_ECO_KEEP=1
 
 clock-eco-macros: $(CLOCK_ECO_BUILD)/7_3_macros.odb
 
-$(CLOCK_ECO_BUILD)/keys/7_3_macros: $(CLOCK_ECO_BUILD)/7_2_branches.odb flow/clock_eco.tcl flow/corners.tcl flow/settings.tcl \
-		constraints/flow.sdc FORCE
+$(CLOCK_ECO_BUILD)/keys/7_3_macros: $(CLOCK_ECO_BUILD)/7_2_branches.odb flow/clock_eco_macros.tcl flow/corners.tcl \
+		flow/settings.tcl constraints/flow.sdc FORCE
 	$(call KEY,$(DONT_USE_CELLS) $(CLOCK_ECO_THREADS) $(CLOCK_ECO_STEP3))
 
 $(CLOCK_ECO_BUILD)/7_3_macros.odb: $(CLOCK_ECO_BUILD)/keys/7_3_macros
-	$(call clock_eco_run,$(CLOCK_ECO_STEP3),$(CLOCK_ECO_BUILD)/7_2_branches.odb,7_3_macros)
+	$(call clock_eco_run,$(CLOCK_ECO_STEP3),$(CLOCK_ECO_BUILD)/7_2_branches.odb,7_3_macros,flow/clock_eco_macros.tcl)
 
 # step 4: two repair rounds of the flow's own ECO script on each input's
 # extraction, hold with margins of 10 and 5 ps as in release 1.1's last rounds

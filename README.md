@@ -162,7 +162,7 @@ The test command, which `.ci/run` calls:
 | `make sim` | `signoff run --only design,bench` |
 | `make function` | lock, design, bench, coverage and mutants |
 | `make faults` | each review case planted back into a copy of the project must be caught |
-| `make model-check`, `make cases` | model self-checks, regenerated vectors |
+| `make model-selfcheck`, `make cases` | model self-checks, regenerated vectors |
 | `make sort-stable` | the sorter alone against the model's stable order (review case R1) |
 | `make bist-worst` | BIST time in the worst order (review case S6) |
 | `make synth`, `scan`, `floorplan`, `power`, `place` | flow stages, a database each under `build/flow` |
