@@ -115,11 +115,16 @@ $(CLOCK_ECO_BUILD)/7_3_macros.odb: $(CLOCK_ECO_BUILD)/keys/7_3_macros
 	$(call clock_eco_run,$(CLOCK_ECO_STEP3),$(CLOCK_ECO_BUILD)/7_2_branches.odb,7_3_macros,flow/clock_eco_macros.tcl)
 
 # step 4: two repair rounds of the flow's own ECO script on each input's
-# extraction, hold with margins of 10 and 5 ps as in release 1.1's last rounds
+# extraction, hold with margins of 10 and 8 ps. Release 1.1's last rounds took
+# 10 and 5 ps, but after step 3 the repair's session, which holds both
+# corners, read hold at FF 1.7 ps better than a session of the FF corner
+# alone (+5.4 against +3.7 ps after round 1, ceco-4d in runs/clock_eco.rst),
+# so a second round at 5 ps changed nothing and left release 1.1's +4.1 ps
+# hold margin spent.
 CLOCK_ECO_REPAIR1 := ECO_ROUND=1 ECO_ROUNDS=1 ECO_OUT=7_4_repair ECO_HOLD_MARGIN=10 ECO_MAX_SLEW= ECO_GATE_SLEW= \
 	ECO_NEIGHBOURS=0 ECO_SPEF= ECO_IN=$(CLOCK_ECO_BUILD)/7_3_macros.odb ECO_IN_SPEF=$(CLOCK_ECO_BUILD)/7_3_macros.spef \
 	ECO_IN_DRC=$(CLOCK_ECO_BUILD)/7_3_macros.drc.rpt
-CLOCK_ECO_REPAIR2 := ECO_ROUND=2 ECO_ROUNDS=2 ECO_OUT=7_5_repair ECO_HOLD_MARGIN=5 ECO_MAX_SLEW= ECO_GATE_SLEW= \
+CLOCK_ECO_REPAIR2 := ECO_ROUND=2 ECO_ROUNDS=2 ECO_OUT=7_5_repair ECO_HOLD_MARGIN=8 ECO_MAX_SLEW= ECO_GATE_SLEW= \
 	ECO_NEIGHBOURS=0 ECO_SPEF= ECO_IN=$(CLOCK_ECO_BUILD)/7_4_repair.odb ECO_IN_SPEF=$(CLOCK_ECO_BUILD)/7_4_repair.spef \
 	ECO_IN_DRC=$(CLOCK_ECO_BUILD)/reports/7_4_repair_drc.rpt
 

@@ -65,6 +65,10 @@ ceco-2b  c80131c  step 2 (backed out) +4.9      0         -9.6     n/a      0   
 ceco-2c  (none)   step 2 (replaced)   -0.4      -0.4      +1.1     n/a      0     two leaves on 3_6_0_regs
 ceco-2d  819dd7f  step 2, third try   +4.9      0         -0.8     n/a      0     327.8 ps latest flop
 ceco-4c  819dd7f  step 4 on ceco-2d   +4.9      0         +6.0     n/a      0     154 cells, 327.8 ps
+ceco-3a  (none)   step 3, first try   +22.9     0         -11.6    n/a      0     9 FF lead items short
+ceco-3b  (none)   step 3, second try  +27.7     0         -15.2    n/a      0     2 FF lead items short
+ceco-3c  2583b53  step 3, third try   +28.3     0         -18.9    n/a      0     52 of 52 leads, 343.8 ps
+ceco-4d  2583b53  step 4 on ceco-3c   +28.2     0         +3.7     n/a      0     471 cells, 344.1 ps
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as
@@ -106,6 +110,11 @@ sources on an empty cache. Up to ECO round 4 each stage's report equals the
 eighth pass's (``place-6`` to ``eco4-3``) figure for figure; the row gives
 round 4's figures. Rounds 5 and 6 are new (``back_end.rst``, Ninth pass).
 
+The clock ECO rows (``ceco-*``, ``runs/clock_eco.rst``) read setup at SS and
+hold at FF, each on its step's own extraction. A row without a commit ran on
+settings that were replaced before they were committed; its settings are in
+the record.
+
 CI dry runs (``.ci/run`` in a fresh clone with an empty HOME; whether the
 machine was idle is said for each below):
 
@@ -124,9 +133,9 @@ ci-dry-6 4957847  as ci-dry-4                      525 s    522 s
 ci-dry-7 9273c8e  as ci-dry-4                      589 s    583 s
 ======== ======== ================================ ======== =================
 
-All five ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+All seven ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
 the times of its step logs, and those of the later runs from
-their result files. The checks are the same in all four, so the
+their result files. The checks are the same in all of them, so the
 flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
 ran beside the global-route stage of the seventh pass, which held one or two
 cores, so it is not a figure from an idle machine. Its flow step took 232 s

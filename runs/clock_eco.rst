@@ -169,6 +169,127 @@ wire. Neither is used here. The lead buffers tap the level-0 net near its
 far ends, which also loads the wire to the level-1 buffers, so the next try
 must be judged on a routed step with that in view.
 
+Step 3 with lead buffers, first try
+-----------------------------------
+
+``ceco-3a`` ran the designed step (``flow/clock_eco_macros.tcl``, five SLVT
+BUFx24 lead buffers on ``clknet_0_clk_port16054``, 16 macro clock buffers on
+them and four on level-2 nets) on step 2's third try. The lead buffers were
+legalized within 1.8 um of their given places, 18 nets were routed again,
+and the router ended clean (1,290 s with the extraction). On the flow's
+extraction of ``7_3_macros``, each mode and corner in a session of its own:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 22.9 TNS 0.0, hold WNS 13.5; latest 335.4 ps, mean 292.1 ps
+   func, mbist FF: setup WNS 229.4, hold WNS -11.6 TNS -217.0
+   scan_shift FF:  hold WNS 0.4
+   insertion_delay (flow extraction): flops 335.4 ps, macros 211.1 ps
+   macro leads: SS at most 139.4 ps (u_mem_03, 26 of 26 pass); FF 9 of 26 under 58 ps
+
+The FF items that fail fell from 22 to 9, all within 8.0 ps of the bound:
+``u_mem_01`` 50.0, ``u_mem_05`` 57.3, ``u_mem_06`` 53.6, ``u_mem_07`` 56.2,
+``u_mem_17`` 53.9 and 54.5, ``u_mem_20`` 55.9 and 56.0 ps. They are the
+macros at the far ends of the lead nets, 80 to 120 um from their lead
+buffer, where the wire takes 23 to 32 ps at FF. The five new inputs on the
+level-0 net made every register 5 to 8 ps later (latest flop 327.8 to
+335.4 ps), still under the 350 ps limit but over the flow's 330 ps aim.
+Setup gained 18 ps, because the worst paths started at macros. The hold
+misses at FF are scan paths in ``u_coverage.u_fetch`` between clock gate
+clones under ``clkbuf_leaf_41`` and ``42`` (step 2's taps) and under
+``clkbuf_leaf_68``, which the later level-0 net delays more; they are
+register to register paths that step 4's repair can mend, not read data
+paths.
+
+A what-if on this routing (``replace_cell`` on the 21 macro clock buffers,
+the parasitics unchanged) gave the macro pins at FF and SS for eight
+masters. Against BUFx16f, BUFx6f made the single-pin record store macros on
+the lead nets 2.3 to 5.6 ps earlier at FF and no earlier at SS, partly
+because its smaller input unloads the lead net; for the FIFO macros, which
+have two clock pins, only BUFx12f was earlier (0.9 to 1.3 ps). The M5 runs
+of the lead nets (8 to 68 um of 100 to 160 um; the rest is on M6 and M7)
+carry the vertical stubs. The second try below takes both findings.
+
+Step 3, second try
+------------------
+
+``ceco-3b`` gave the three macros farthest from their lead buffers a lead
+buffer each (``clkbuf_lead_e_far`` for ``u_mem_20``, ``clkbuf_lead_w_far``
+for ``u_mem_17``, ``clkbuf_lead_nw_far`` for ``u_mem_01``, the last with its
+M5 runs moved to M7 as step 1 did for the root net), and swapped 12 record
+store macro clock buffers to BUFx6f and the five FIFO ones to BUFx12f, each
+at its old origin (38 nets routed again, router clean, 1,270 s). On the
+flow's extraction:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 27.7 TNS 0.0, hold WNS 9.3; latest 343.1 ps, mean 296.7 ps
+   func, mbist FF: setup WNS 238.9, hold WNS -15.2 TNS -510.1
+   scan_shift FF:  hold WNS 0.4
+   insertion_delay (flow extraction): flops 343.1 ps, macros 220.3 ps
+   macro leads: SS at most 145.2 ps (u_mem_03, 26 of 26 pass); FF 2 of 26 under 58 ps
+
+Every item of the first try passes, ``u_mem_01`` by the most (50.0 to
+69.5 ps), but ``u_mem_08`` (54.3 ps) and ``u_mem_09`` (55.9 ps), which
+passed before, now fail, and ``u_mem_06`` passes by 0.6 ps. The lead net of
+the first two, ``clkbuf_lead_w_clk``, lost the stub to ``u_mem_17`` and the
+router took 36 um of its vertical runs on M3 (36 ohm/um), so its wire went
+from 27.5 to 33.3 ps. With eight inputs on the level-0 net the registers
+moved a further 7.7 ps later (343.1 ps at the latest flop, 6.9 ps under the
+limit); the lead buffers' inputs moved by about as much, so the leads kept
+what the changes gained.
+
+Step 3, third try
+-----------------
+
+``ceco-3c`` is the step as committed in 2583b53. It moves the vertical runs of
+``clkbuf_lead_w_clk`` to M7 as well, and gives ``u_mem_06`` and ``u_mem_07``
+a lead buffer of their own (``clkbuf_lead_ne_far``, M7 too), so that nine
+lead buffers drive 16 macro clock buffers. It routed clean (39 nets, 1,343 s).
+On the flow's extraction:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 28.3 TNS 0.0, hold WNS 5.5; latest 343.8 ps, mean 298.3 ps
+   func, mbist FF: setup WNS 244.9, hold WNS -18.9 TNS -722.2
+   scan_shift FF:  hold WNS 0.4
+   insertion_delay (flow extraction): flops 343.8 ps, macros 221.0 ps
+   macro leads: FF at least 62.1 ps (u_mem_06), SS at most 144.6 ps (u_mem_03); 52 of 52 pass
+
+Every lead item lies inside its window, by 4.1 ps at FF and 5.4 ps at SS at
+the least. The latest flop is 6.2 ps under the limit, 16.0 ps later than
+after step 2: the flow's 330 ps aim is given up for the leads, as the plan
+allows. The hold misses at FF are register to register scan and data paths
+between clock gate clones under leaves that the later level-0 net delays by
+different amounts; none ends at a read data capture flop's data pin from a
+macro, and step 4 repairs them.
+
+Step 4 after step 3's third try
+-------------------------------
+
+``ceco-4d``: repair round 1 (10 ps hold margin) on ``7_3_macros`` found no
+setup miss and 457 hold endpoints under the margin at FF (the worst at
+-15.1 ps in its own session), changed 471 cells and rerouted 902 nets; the
+router ended clean in one attempt (1,494 s). Round 2 at the released 5 ps
+margin found nothing to change (116 s). On the flow's extraction of
+``7_5_repair``, each corner in a session of its own:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 28.2 TNS 0.0, hold WNS 23.4; latest 344.1 ps, mean 298.3 ps
+   func, mbist FF: setup WNS 244.9, hold WNS 3.7 TNS 0.0
+   scan_shift FF:  hold WNS 0.3
+   insertion_delay (flow extraction): flops 344.1 ps, macros 221.0 ps; 52 of 52 lead items pass
+   (FF at least 62.1 ps, SS at most 144.6 ps)
+
+The repair's session, which holds both corners, read hold at FF as +5.4 ps
+where the session of the FF corner alone reads +3.7 ps, so round 2 saw
+nothing under its margin, and release 1.1's +4.1 ps hold margin would be
+spent by 0.4 ps. The worst path runs from a register of the register tree
+(``u_coverage.u_fetch.g_slot[4].record[22]``) to one of the main tree
+(``entry_record[22]``), whose level-0 net the lead buffers made 7 ps later.
+Round 2's margin was raised to 8 ps for the next run (``ceco-4e``).
+
 Step 3, macro clock taps
 ------------------------
 
