@@ -423,3 +423,17 @@ item among them (E5). The 22 lead items at FF stay under 58 ps, as E7
 foresaw, and are listed as a miss. The ECO's views read their latency arcs
 back (E4), and ``flow/clock_eco.mk`` was added to their sources (E10). E6
 stands as a known weakness.
+
+After release 1.2 the macro step was built as lead buffers on the level-0
+net rather than the clone move that E7 proposed (``plan.rst``, step 3;
+``runs/clock_eco.rst``, Step 3 with lead buffers). Its third try
+(``ceco-3c``) puts every lead item inside the window on the flow's
+extraction, and ``final-checks-eco-2`` on ``sign-off-eco-2``'s parasitics
+confirms it: at least 62.1 ps at FF and at most 144.6 ps at SS, with macro
+input hold at +38.0 ps and setup at +157.4 ps into the macros (E5, E7). The
+latest flop reads 344.1 ps on both extractions (E1, gap 0.0 ps). In
+``sign-off-eco-2`` the ``frozen`` check counts 18 resized cells, which are
+step 1's port buffer and step 3's 17 macro clock buffers, so the repair
+rounds resized no data cell; the macro path items were measured again on
+the final database in ``final-checks-eco-2`` (E8). The views carry the new
+latency (E4; ``integration.rst``). E6 stands as a known weakness.

@@ -103,14 +103,19 @@ Clock
 ``clk`` enters at the south centre and drives one port buffer. The flattener
 and the compositor are built to an insertion delay of 350 ps, which is also
 the block's limit at every flop and macro clock pin at SS with OCV. Release
-1.2 meets it with 6.6 ps to spare. Release 1.1 missed it at its flops by
-6.0 ps, and the rest of this section gives release 1.1's figures, from which
-release 1.2 differs by a uniform shift of every clock pin (12.6 ps earlier at
-SS on the flow's extraction).
+1.3 meets it with 5.9 ps to spare, with every macro clock pin inside its lead
+window; release 1.2 met it with 6.6 ps to spare by a uniform shift of every
+clock pin (12.6 ps earlier at SS). Release 1.1 missed it at its flops by
+6.0 ps, and the rows without a release below give release 1.1's figures.
 
 ========================================= ===================== ======================
 figure                                    value                 run
 ========================================= ===================== ======================
+latest flop clock pin, SS, release 1.3    344.1 ps              ``final-checks-eco-2``
+latest macro clock pin, SS, release 1.3   221.0 ps              ``final-checks-eco-2``
+mean clock arrival, SS, release 1.3       275.5 ps              ``sign-off-eco-2``
+mean clock arrival, TT, release 1.3       225.9 ps              ``sign-off-eco-2``
+mean clock arrival, FF, release 1.3       201.5 ps              ``sign-off-eco-2``
 latest flop clock pin, SS, release 1.2    343.4 ps              ``final-checks-eco-1``
 latest macro clock pin, SS, release 1.2   268.1 ps              ``final-checks-eco-1``
 mean clock arrival, SS, release 1.2       268.6 ps              ``sign-off-eco-1``
@@ -126,8 +131,9 @@ strip port registers, SS                  268.0 to 296.0 ps     ``sign-off-8``
 scan input registers, SS                  281.2 to 308.5 ps     ``sign-off-8``
 ========================================= ===================== ======================
 
-The latest flop is ``slot_word[14]`` of slot 2 in the sorter queue
-``u_sorter.g_queue[3]``, and the latest macro clock pin is that of
+In release 1.3 the latest flop is ``u_record_store.u_mem_11.test_we``. In
+release 1.1 it was ``slot_word[14]`` of slot 2 in the sorter queue
+``u_sorter.g_queue[3]``, and the latest macro clock pin that of
 ``u_record_store.u_mem_12`` in the south row. Port timing depends on the port
 registers alone, whose arrivals are given above. The scan input registers
 are the first flops of the 8 chains, which ``func`` times from ``scan_in``.
@@ -168,17 +174,21 @@ OpenSTA reads as internal clock latency (``report_clock_latency
 -include_internal_latency``). The arcs give the earliest and the latest clock
 arrival at the register and macro clock pins, without the SDC's derates and
 from an undriven ``clk`` pin, so the SoC's own driver and derates come on
-top. Chip integration balances its tree against these arcs. Release 1.2
-(``views/eco``, the clock ECO) is clocked about 11 ps earlier than release 1.1
-(``views``) at every corner:
+top. Chip integration balances its tree against these arcs. Release 1.3
+(``views/eco``, the clock ECO with its macro step) is clocked later at the
+registers than release 1.2, since the lead buffers load the level-0 net, and
+earlier at the macros, which the lead buffers drive; the earliest arc is a
+macro clock pin, the latest a register:
 
-====== ========================= =========================
-corner release 1.1               release 1.2
-====== ========================= =========================
-SS     174.8 to 322.5 ps         164.1 to 311.3 ps
-TT     145.4 to 273.2 ps         136.6 to 263.9 ps
-FF     129.7 to 249.7 ps         122.0 to 241.5 ps
-====== ========================= =========================
+====== ========================= ========================= =========================
+corner release 1.1               release 1.2               release 1.3
+====== ========================= ========================= =========================
+SS     174.8 to 322.5 ps         164.1 to 311.3 ps         147.1 to 311.9 ps
+TT     145.4 to 273.2 ps         136.6 to 263.9 ps         120.5 to 264.5 ps
+FF     129.7 to 249.7 ps         122.0 to 241.5 ps         107.2 to 242.9 ps
+====== ========================= ========================= =========================
+
+Release 1.1's views are at tag ``v1.1`` and release 1.2's at tag ``v1.2``.
 
 The hand-off read-back measures the same arrivals on the database at each
 corner and fails a view whose arcs differ from them by more than 0.5 ps. The

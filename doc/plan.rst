@@ -490,7 +490,10 @@ timing it cannot repair inside these rules, is backed out.
    (``runs/clock_eco.rst``). The macro read data nets are marked dont_touch
    in this step.
 4. Repair. Two rounds of ``flow/eco.tcl`` repair hold with margins of 10 and
-   5 ps, as release 1.1's last rounds did, on each input's own extraction.
+   8 ps on each input's own extraction. Release 1.1's last rounds took 10 and
+   5 ps; after the macro step the repair's two-corner session read hold at
+   FF 1.7 ps better than a session of the FF corner alone, and a 5 ps second
+   round left +3.7 ps (``runs/clock_eco.rst``).
    The dont_touch marks keep every cell off the read data nets.
 
 The ECO is judged against these targets:

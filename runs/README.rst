@@ -69,6 +69,7 @@ ceco-3a  (none)   step 3, first try   +22.9     0         -11.6    n/a      0   
 ceco-3b  (none)   step 3, second try  +27.7     0         -15.2    n/a      0     2 FF lead items short
 ceco-3c  2583b53  step 3, third try   +28.3     0         -18.9    n/a      0     52 of 52 leads, 343.8 ps
 ceco-4d  2583b53  step 4 on ceco-3c   +28.2     0         +3.7     n/a      0     471 cells, 344.1 ps
+ceco-4e  5ada93c  step 4, 8 ps round  +28.2     0         +4.6     n/a      0     6 more cells, 344.1 ps
 ======== ======== =================== ========= ========= ======== ======== ===== ======================
 
 ``synth-1`` and ``synth-2`` differ in ``COVER_ROWS`` (4, then 2), as

@@ -290,6 +290,61 @@ spent by 0.4 ps. The worst path runs from a register of the register tree
 (``entry_record[22]``), whose level-0 net the lead buffers made 7 ps later.
 Round 2's margin was raised to 8 ps for the next run (``ceco-4e``).
 
+Step 4 with an 8 ps second round
+--------------------------------
+
+``ceco-4e`` is step 4 as committed in 5ada93c: round 1 as in ``ceco-4d``
+(unchanged input and settings, so its database was kept), and round 2 at an
+8 ps margin, which changed 6 cells and rerouted 12 nets; the router ended
+clean in one attempt (1,450 s). On the flow's extraction of ``7_5_repair``:
+
+.. code-block:: text
+
+   func, mbist SS: setup WNS 28.2 TNS 0.0, hold WNS 23.4; latest 344.1 ps, mean 298.3 ps
+   func, mbist FF: setup WNS 244.9, hold WNS 4.6 TNS 0.0
+   scan_shift FF:  hold WNS 0.3 (an input port path, timed from the flow's reference pin)
+   insertion_delay (flow extraction): flops 344.1 ps, macros 221.0 ps; 52 of 52 lead items pass
+
+Sign-off of the macro step
+--------------------------
+
+``sign-off-eco-2`` is ``signoff run signoff/chalcocite_vge_eco.toml --record``
+(10 jobs, 1,553 s to its last check) on commit 2d5deb4, with the views that
+``make views-eco`` wrote from the final database committed under
+``views/eco``. It ends ``SIGNOFF PASS`` with 31 checks:
+
+.. code-block:: text
+
+   frozen: cells_added 486, cells_removed 0, cells_resized 18, cells_moved 0, nets_rerouted 1006
+   slack: setup +28.181 ps at SS, hold +4.621 ps at FF (func and scan_shift, a scan path in u_coverage.u_fetch)
+   port_skew/func/SS/clk: 25.7 ps, mean arrival 275.5 ps (268.6 ps in release 1.2)
+   slew/func/TT (clock): 51.6 ps, 0 of 19,202 pins over 60 ps
+   ir: 1.90% VDD, 2.03% VSS (estimate); power 131.2 mW at TT (estimate)
+   goals: 6 of 6, setup at least +3.7 ps and hold at least +4.1 ps among them
+
+The 18 resized cells are the port buffer of step 1 and the 17 macro clock
+buffers of step 3, so the repair rounds resized no data cell; the 486 added
+cells are the nine lead buffers and the rounds' hold buffers.
+
+Its own checks (``final-checks-eco-2``, ``make final-checks-eco`` on
+``sign-off-eco-2``'s parasitics) pass every item:
+
+.. code-block:: text
+
+   insertion_delay_flops_max_ps   344.1  350  PASS
+   insertion_delay_macros_max_ps  221.0  350  PASS
+   macro_lead_*_ff_min_ps         at least 62.1 (u_mem_06)   58  26 of 26 PASS
+   macro_lead_*_ss_max_ps         at most 144.6 (u_mem_03)  150  26 of 26 PASS
+   macro_in_setup_slack_ps 157.4, macro_out_setup_slack_ps 753.2 (func and mbist)
+   macro_in_hold_slack_ps 38.0, macro_out_hold_slack_ps 57.8, macro_read_data_cells 0
+   chain balance 0.04%, 8 chains shift, 0 unknown scan_out cycles, SLVT share 10.24%
+
+Sign-off's SS parasitics give the latest flop 344.1 ps, as the flow's
+extraction does, so the extraction gap of E1 is 0.0 ps after the macro step
+too. The insertion delay meets its 350 ps limit by 5.9 ps and misses the
+flow's 330 ps aim by 14.1 ps, which the lead buffers' load on the level-0
+net costs (327.8 ps after step 2).
+
 Step 3, macro clock taps
 ------------------------
 

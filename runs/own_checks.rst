@@ -675,3 +675,33 @@ a net, so the ``macro_read_data_cells`` item is not seen to fail on the ECO's
 database. It was seen to fail on release 1.1's databases, whose nets carry
 no mark. The insertion delay figures pass on the good input (343.4 and
 268.1 ps).
+
+Clock ECO with the macro step
+-----------------------------
+
+``final-checks-eco-2`` is ``make final-checks-eco`` on the ECO's final
+database of commit 5ada93c (steps 1 to 4, the macro step with its lead
+buffers included) with the parasitics of ``sign-off-eco-2``. Every item
+passes:
+
+=========================== ======== ========================= =========================
+item                        limit    ``final-checks-eco-1``    ``final-checks-eco-2``
+=========================== ======== ========================= =========================
+chain balance               5.00%    0.04%                     0.04%
+scan shift, chains          8        8                         8
+unknown ``scan_out`` cycles 0        0                         0
+latest flop, SS             350 ps   343.4 ps                  344.1 ps
+latest macro pin, SS        350 ps   268.1 ps                  221.0 ps
+lead items at SS            150 ps   26 of 26 pass             26 of 26 pass, at most 144.6
+lead items at FF            58 ps    22 of 26 fail             26 of 26 pass, at least 62.1
+macro setup in, out         30 ps    213.8, 694.9 ps           157.4, 753.2 ps
+macro hold in, out at FF    0 ps     12.2, 86.3 ps             38.0, 57.8 ps
+read data cells             0        0                         0
+SLVT share                  35%      10.28%                    10.24%
+utilization, aspect         0.54,1.6 0.539, 1.602              0.539, 1.602
+=========================== ======== ========================= =========================
+
+The earlier macro clocks move setup slack from the write paths into the
+macros (213.8 to 157.4 ps) to the read paths out of them (694.9 to
+753.2 ps), and macro input hold from 12.2 to 38.0 ps, as the lead window
+foresees.

@@ -25,6 +25,10 @@ if {[llength $loads] != 1} {
 set capture [lindex $loads 0]
 
 # one buffer between the pin and its capture flop, as a hold repair would put it
+# The clock ECO marks read data nets dont_touch to keep its repair off them;
+# the bad input is what a repair that ignored the mark would leave, so the
+# mark is cleared on this copy first.
+$net setDoNotTouch 0
 set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] bad_read_data_buffer]
 $inst setLocation {*}[[$capture getInst] getLocation]
 $inst setPlacementStatus PLACED
