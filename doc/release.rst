@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Chalcocite-VGE is release 1.1's routed block after the whole
+clock ECO of ``plan.rst``: release 1.2's common segment, the late branch's
+third try (five leaf buffers moved to a level-3 net of the register tree),
+the macro step with nine SLVT lead buffers on the level-0 net and smaller
+masters for 17 macro clock buffers, and two repair rounds. Its RTL, netlist
+logic, ports, pin shapes and outline are those of release 1.1, as the
+``frozen`` check of the ECO's configuration (``signoff/chalcocite_vge_eco.toml``)
+confirms. It meets every target of the ECO: the latest flop is clocked at
+344.1 ps against 350 ps, every one of the 52 macro clock lead items lies in
+its window, and both of release 1.1's timing margins are kept. It misses
+only the flow's own 330 ps aim (344.1 ps), which the lead buffers' load on
+the level-0 net costs. Release 1.3 replaces release 1.2 for integration.
+
+Commits and runs
+~~~~~~~~~~~~~~~~
+
+=========================== =================================================================
+item                        value
+=========================== =================================================================
+release commit              the commit that adds these notes, tagged ``v1.3``
+design sources              release 1.1's sources (commit e143a7e) and the ECO's scripts
+                            and step settings of commit 5ada93c (``flow/clock_eco.mk``,
+                            ``flow/clock_eco.tcl``, ``flow/clock_eco_macros.tcl``,
+                            ``flow/clock_eco_final.tcl``)
+ECO runs                    ``ceco-1`` to ``ceco-4e`` in ``runs/clock_eco.rst``
+sign-off run                ``sign-off-eco-2``: ``signoff run --record`` (10 jobs) on
+                            2d5deb4, ``SIGNOFF PASS``, 31 checks passing, ``frozen``
+                            among them; figures in ``runs/signoff.csv``
+release run                 ``release-4``: ``signoff run --release`` (10 jobs) on commit
+                            055911d, ``SIGNOFF PASS`` with 32 checks passing, ``record``
+                            among them (17 of 17 figures within 2% of
+                            ``runs/signoff.csv``)
+own checks                  ``final-checks-eco-2`` and ``bad-inputs-eco-2``, in
+                            ``runs/own_checks.rst``
+hand-off views              ``views/eco/chalcocite_vge.lef`` and the six Liberty views,
+                            written by ``make views-eco`` from
+                            ``build/flow/clock_eco/final/7_final.odb``, stamp 5ada93c,
+                            committed in 2d5deb4; ``rebuilt`` finds them equal (7 of 7)
+=========================== =================================================================
+
+``make signoff`` builds release 1.1's database, then the ECO, and signs off
+both configurations with the own checks of each. It was not run from a clean
+checkout for this release; each half was run step by step on the build
+cache, as the runs above record. Release 1.1's configuration keeps its own
+insertion delay miss in ``signoff/pending``.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ============================== ==============================
+item                       release 1.2                    release 1.3
+========================== ============================== ==============================
+latest flop clock pin, SS  343.4 ps                       344.1 ps
+latest macro clock pin, SS 268.1 ps                       221.0 ps
+macro lead items in window 30 of 52                       52 of 52
+mean clock arrival, SS     268.6 ps                       275.5 ps
+setup slack                +4.9 ps at SS                  +28.2 ps at SS
+hold slack                 +5.5 ps at FF                  +4.6 ps at FF
+macro setup in, out        +213.8 ps, +694.9 ps           +157.4 ps, +753.2 ps
+macro input hold at FF     +12.2 ps                       +38.0 ps
+clock latency in views     SS 164.1 to 311.3 ps           SS 147.1 to 311.9 ps
+                           TT 136.6 to 263.9 ps           TT 120.5 to 264.5 ps
+                           FF 122.0 to 241.5 ps           FF 107.2 to 242.9 ps
+cells against release 1.1  6 added, 1 resized             486 added, 18 resized
+========================== ============================== ==============================
+
+The mean clock arrival is the one ``at_mean_arrival`` takes for the port
+budgets, and the latency rows are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty views; the earliest arc is now a
+macro clock pin. Chip integration must time the block with the views of this
+release, and balance its tree against these arcs.
+
+Main figures
+~~~~~~~~~~~~
+
+================================ ============================== =====================
+figure                           value                          run
+================================ ============================== =====================
+setup slack                      +28.2 ps at SS                 ``sign-off-eco-2``
+hold slack                       +4.6 ps at FF                  ``sign-off-eco-2``
+insertion delay, SS              344.1 ps (limit 350 ps)        ``final-checks-eco-2``
+macro clock lead                 FF at least 62.1 ps (bound     ``final-checks-eco-2``
+                                 58), SS at most 144.6 ps
+                                 (bound 150) (estimate)
+clock slew at TT                 51.6 ps (limit 60 ps)          ``sign-off-eco-2``
+port register skew               25.7 ps at SS (limit 50 ps)    ``sign-off-eco-2``
+worst pin slew                   309.4 ps at SS (limit 320 ps)  ``sign-off-eco-2``
+macro path setup, in and out     +157.4 ps, +753.2 ps           ``final-checks-eco-2``
+                                 (estimate)
+power at TT on the workload      131.2 mW (estimate)            ``sign-off-eco-2``
+static IR drop                   1.90% VDD, 2.03% VSS           ``sign-off-eco-2``
+                                 (estimate)
+================================ ============================== =====================
+
+Figures that rest on the SRAM macros' typical-only timing views are
+estimates.
+
+Open items
+~~~~~~~~~~
+
+======================== ============================================================ =======================
+item                     figure                                                       run
+======================== ============================================================ =======================
+insertion delay aim      344.1 ps against the flow's 330 ps aim (327.8 ps after step  ``runs/clock_eco.rst``
+                         2; the lead buffers' inputs on the level-0 net cost 16 ps)
+clean-checkout run       ``make signoff`` from a clean checkout not run for this      none
+                         release
+======================== ============================================================ =======================
+
 Release 1.2
 -----------
 

@@ -345,6 +345,16 @@ too. The insertion delay meets its 350 ps limit by 5.9 ps and misses the
 flow's 330 ps aim by 14.1 ps, which the lead buffers' load on the level-0
 net costs (327.8 ps after step 2).
 
+Release 1.3
+-----------
+
+``release-4`` is ``signoff run signoff/chalcocite_vge_eco.toml --release``
+(10 jobs, 1,728 s to its last check) on commit 055911d, which holds the
+records of ``sign-off-eco-2``. It ends ``SIGNOFF PASS`` with 32 checks,
+``record`` among them (17 of 17 figures within 2% of ``runs/signoff.csv``),
+with the same figures as ``sign-off-eco-2``. Release 1.3 (tag ``v1.3``) is
+made from it; its notes are in ``doc/release.rst``.
+
 Step 3, macro clock taps
 ------------------------
 

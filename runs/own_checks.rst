@@ -705,3 +705,21 @@ The earlier macro clocks move setup slack from the write paths into the
 macros (213.8 to 157.4 ps) to the read paths out of them (694.9 to
 753.2 ps), and macro input hold from 12.2 to 38.0 ps, as the lead window
 foresees.
+
+``bad-inputs-eco-2`` is ``make bad-inputs-eco`` on the same final database
+with ``sign-off-eco-2``'s parasitics (74 minutes, the first half beside
+``final-checks-eco-2`` and the second beside ``release-4``). 30 lines pass
+and none is a miss: the good input passes every check, the insertion delay
+check with all 52 lead items among them, and every bad input fails its
+items. The read data buffer generator now clears the ECO's dont_touch mark on
+its copy of the database before it inserts its buffer, so
+``macro_read_data_cells`` is seen to fail on the ECO's database too
+(1 cell). The ``bad_inputs`` row of ``signoff/pending`` goes.
+
+.. code-block:: text
+
+   ok   clocked insertion_delay (extracted): expected pass, got pass, 121 s
+   ok   read_data_buffer macro_paths (extracted): expected fail, got fail, 282 s, 1 failing items: CHECK macro_read_data_cells 1 0 FAIL
+   ok   macro_clock_late insertion_delay (extracted): expected fail, got fail, 123 s, 2 failing items: CHECK macro_lead_u_mem_00_clk_ff_min_ps -112.0 58 FAIL
+   ok   collar_clock_late insertion_delay (extracted): expected fail, got fail, 122 s, 2 failing items: CHECK macro_lead_u_mem_00_clk_ss_max_ps 688.7 150 FAIL
+   0 misses
