@@ -132,9 +132,10 @@ ci-dry-4 9787008  as ci-dry-3, synthesis buffers   1,119 s  1,110 s
 ci-dry-5 45990aa  as ci-dry-4                      450 s    446 s
 ci-dry-6 4957847  as ci-dry-4                      525 s    522 s
 ci-dry-7 9273c8e  as ci-dry-4                      589 s    583 s
+ci-dry-8 d87a1a0  as ci-dry-4                      530 s    527 s
 ======== ======== ================================ ======== =================
 
-All seven ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+All eight ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
 the times of its step logs, and those of the later runs from
 their result files. The checks are the same in all of them, so the
 flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
