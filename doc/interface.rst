@@ -38,13 +38,17 @@ beat and ``strip_valid`` stay unchanged until the beat is taken. The source of
 ``seg_data`` must do the same, and the block never depends on it.
 
 ``seg_ready``, ``strip_valid`` and ``strip_data`` come straight from flops.
-``seg_valid`` and ``seg_data`` go straight into flops. ``strip_ready`` drives the
+``seg_data`` goes straight into the skid register's flops. ``seg_valid`` passes
+the accept logic to the skid register's control flops, the ``seg_ready`` flop
+and the enables of the skid slots' clock gates. ``strip_ready`` drives the
 load enable of the output register and of its valid flop directly, because the
 register must know in the same cycle whether the offered beat was taken. A
 registered copy of ``strip_ready`` would make the port repeat a beat or lose
 one whenever ``strip_ready`` toggles.
 
 In functional and BIST operation ``scan_en`` and ``test_mode`` must be 0.
+``clk`` may stop between any two cycles. The block keeps its state, and the
+reset figures (`Reset`_) count the edges after it restarts.
 
 Segment packets
 ---------------
@@ -256,10 +260,16 @@ macros at once and reports in one STATUS beat. It needs no test pin, and
 
 1. The open strip and every strip in flight are aborted. The segment FIFO, the
    record sets and the strip FIFO are emptied. A beat already offered on the
-   strip port stays until it is taken.
-2. ``seg_ready`` falls and stays low until the STATUS beat has been queued. A
-   packet accepted in the cycle after the ``BIST`` packet is held and handled
-   after the test.
+   strip port stays until it is taken. Beats first offered up to 3 cycles
+   after the ``BIST`` packet is taken (4 when a packet is ahead of it in the
+   skid register) are still sent, and a strip whose last beat is among them
+   is completed, not aborted.
+2. ``seg_ready`` falls and stays low until the STATUS beat has been queued,
+   that is, has entered the output register, which it does only after every
+   earlier beat has been taken. ``seg_ready`` rises in the cycle after the
+   STATUS beat is first offered, unless the held packet is another ``BIST``
+   packet. A packet accepted in the cycle after the ``BIST`` packet is held
+   and handled after the test.
 3. The configuration of the most recently accepted ``CONFIG`` is kept. The next
    ``STRIP_BEGIN`` latches it, even where that ``CONFIG`` was still in the
    segment FIFO.
@@ -267,9 +277,10 @@ macros at once and reports in one STATUS beat. It needs no test pin, and
 5. The STATUS beat follows the last beat already offered. Its aborted count is
    the number of ``STRIP_BEGIN`` packets accepted before the ``BIST`` packet
    (since reset or the previous STATUS beat) whose strip's last beat had not
-   been taken when the STATUS beat was formed, modulo 1,024. Strips leave in
-   order, so the count names them: they are the latest strips begun. A packet
-   held in the cycle after the ``BIST`` packet counts as a packet after it.
+   been taken when the STATUS beat entered the output register, modulo 1,024.
+   Strips leave in order, so the count names them: they are the latest strips
+   begun. A packet held in the cycle after the ``BIST`` packet counts as a
+   packet after it in every field of the STATUS beat.
 
 A packet accepted before the ``BIST`` packet never holds the test back. A
 ``SEGMENT``, ``STRIP_BEGIN``, ``STRIP_END`` or ``CONFIG`` that is still waiting
@@ -348,9 +359,11 @@ BIST time
 ~~~~~~~~~
 
 The BIST time runs from the cycle in which the ``BIST`` packet is taken to
-the cycle in which its STATUS beat is taken, with ``strip_ready`` held high.
-It is at most 6,000 cycles. With the rule above it is at most 2,574 cycles
-whatever traffic is ahead of the ``BIST`` packet.
+the cycle in which its STATUS beat is taken, with ``strip_ready`` held high,
+counted as the difference of the two cycle numbers. A ``BIST`` packet held
+behind another is timed from the cycle in which the first STATUS beat is
+taken. The BIST time is at most 6,000 cycles. With the rule above it is at
+most 2,574 cycles whatever traffic is ahead of the ``BIST`` packet.
 
 ============================================== ==============
 step                                           cycles

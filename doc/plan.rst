@@ -332,7 +332,9 @@ Port budgets count from the mean clock arrival at the registers. With 30 ps of
 setup uncertainty, an input with 450 ps of outside delay leaves 520 ps to reach
 its first flop, setup included. ``strip_ready`` spends this on the load enable of
 the 161 flops of the output register, which takes a buffer tree of about four
-levels and a mux. An output with 400 ps of outside delay leaves 570 ps from the
+levels and a mux. ``seg_valid`` spends it on the accept logic and the skid slot
+clock-gate enables, which are checked against the gates' clock, about 40 ps
+earlier. An output with 400 ps of outside delay leaves 570 ps from the
 clock edge to the pin, which covers the flop's clock-to-output and the wire to
 the east edge.
 
