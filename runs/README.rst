@@ -133,9 +133,10 @@ ci-dry-5 45990aa  as ci-dry-4                      450 s    446 s
 ci-dry-6 4957847  as ci-dry-4                      525 s    522 s
 ci-dry-7 9273c8e  as ci-dry-4                      589 s    583 s
 ci-dry-8 d87a1a0  as ci-dry-4                      530 s    527 s
+ci-dry-9 7061849  as ci-dry-4                      434 s    430 s
 ======== ======== ================================ ======== =================
 
-All eight ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
+All nine ended 7 passed, 0 failed. The flow step of ``ci-dry-1`` is read from
 the times of its step logs, and those of the later runs from
 their result files. The checks are the same in all of them, so the
 flow step alone sets the time once the lanes run side by side. ``ci-dry-3``
@@ -171,3 +172,7 @@ Synthesis took 144 s and placement 264 s. The clock ECO runs after
 placement, so CI does not build it. ``ci-dry-7`` is the same on commit
 9273c8e (step 2's third try and its records) on an idle machine: 7 passed,
 0 failed, in 589 s, the flow step 583 s and ``function`` 497 s.
+
+``ci-dry-9`` is the same on commit 7061849 (the specification text of issue
+26, no other change) on an otherwise idle machine: 7 passed, 0 failed, in
+434 s, the flow step 430 s and ``function`` 392 s.
